@@ -1,0 +1,242 @@
+====================
+Design review table
+====================
+
+The plan of Jesolo-EC was reviewed before design work began, by reviewers who
+had no part in it and saw only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets. Findings D1 to D22 come
+from that review. The decisions that fixed what the plan left open (ports,
+pipeline, tracker rules and registers) were reviewed the same way, and S1 to S5
+are its findings. Every fix below is part of the
+`specification <specification.rst>`_.
+
+The last column names the testbench run, protocol model or flow run that
+covers the finding. Results are reported in the README and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - Way 3 holds row A with sector 0 valid and is chosen as victim for row
+       B. A lookup to A for sectors 0 and 1 partial-hits way 3 and fetches A's
+       sector 1 there. After both fills, A's replay returns B's sector 0 with
+       clean ECC.
+     - serious
+     - A ``claim`` flop per way. A claimed way never hits and reports valids 0.
+       ``RELEASE`` invalidates a victim that the tracker merges elsewhere.
+     - testbench ``partial`` (section "d1"), ``model/jec_slice_pipe.m``
+   * - D2
+     - A lookup to pending row B enters one op ahead of B's ``FILL`` and
+       misses into way 2. The tracker has retired B and unpinned way 1, so the
+       late report fetches B into way 2 as well, and B then hits two ways.
+     - serious
+     - ``FILL``, ``RELEASE`` and ``UNPIN`` return markers on the in-order report
+       path, and a row is kept until its last marker returns.
+     - ``model/jec_messages.m``, testbench ``partial`` (sections "d2" and
+       "ce-1")
+   * - D3
+     - A new lookup to slice 0 and a replay to slice 1, or a lookup held one
+       cycle by a ``FILL`` and two more ops a cycle later, register in one half
+       at one edge. The slices cannot stall, so a response is overwritten.
+     - serious
+     - At most one ``LOOKUP`` per half enters the slices a cycle, counted at
+       slice entry. One response bank per half with one write port.
+     - ``model/jec_slice_pipe.m``, the answered-once scoreboard of every
+       run, with fills contending in ``backpressure`` and ``workload``
+   * - D4
+     - All 32 fetch entries and 64 waiters are busy (a cold burst, or a fill
+       round trip above 320 cycles) while ``lkp_ready`` stays high. The next
+       miss report has nowhere to go, the lookup is lost and its pin leaks.
+     - serious
+     - Admission reserves a waiting slot for every lookup that has not
+       reported yet. A full hit gives it back.
+     - testbench ``tables`` (sections "waiting slots" and "slow return
+       under random load")
+   * - D5
+     - With no op in a slice, ``clk_en`` falls during ``rst_n``, the slice gate
+       closes and the synchronous reset never reaches the slice flops. Stale
+       pins pile up until sets are fully pinned.
+     - serious
+     - ``clk_en`` resets to 1, the reset is ORed into every gate enable, and
+       the slices' reset is held 8 cycles with the clock running.
+     - testbench ``core_reset`` (reset in mid-traffic, one-cycle reset),
+       the four-state reset simulation, netlist runs from a random start
+       state
+   * - D6
+     - A lone lookup's response valid, set at the slice's last edge, is never
+       cleared because the next edge is gated. The collector takes it again
+       every cycle.
+     - serious
+     - ``clk_en`` stays high one edge past the last flop an op sets.
+     - testbench ``hits`` (isolated hits to idle slices), ``sparse`` and
+       ``idle``, with the answered-once scoreboard
+   * - D7
+     - A fill that lands after a sweep builds its tag word from the tracker's
+       stale valids and marks wiped sectors valid again. After BIST the data
+       is all zeros with a clean code.
+     - serious
+     - A sweep or BIST started from ``CTRL`` first drops ``lkp_ready`` and
+       drains every fetch, waiter, pin and response.
+     - testbench ``bist`` (sweep and BIST started in mid-traffic)
+   * - D8
+     - Only M7 is free over the slices and it runs north-south, so about 2,400
+       east-west wires share the spine. At 75 um, M4 and M6 give about 1,900
+       usable tracks.
+     - serious
+     - Spine of about 100 um, die of about 846 x 405 um, long buses on M4 and
+       M6. The specification counts 2,484 wires against about 2,550 tracks.
+     - top global route, no overflow
+   * - D9
+     - The response queue alone is over 12,000 flops, and the collector,
+       repeaters, port buffers and tracker add about 30,000 cells, far above
+       the 33,000 estimated for the top.
+     - serious
+     - About 55,000 cells expected within the 66,000 ceiling. The queue is
+       two single-write banks.
+     - cell count of the first top synthesis
+   * - D10
+     - With the hash after the input register, the enable from the south edge
+       to the far slice's clock root takes about 711 to 725 ps against 714.
+     - serious
+     - The hash moves into the input cycle and the input register sits on the
+       spine's south side. Op and ``clk_en`` leave together at edge 0, and the
+       hit latency becomes 8.
+     - top placement timing of every ``clk_en`` path at the slow corner, and
+       flat timing across the hierarchy
+   * - D11
+     - Compare, LRU, pin and claim next state take about 425 ps against the
+       417 ps left after the tag macro.
+     - minor
+     - LRU, pin and claim register one edge later, with a same-set bypass
+       into the next compare.
+     - slice placement timing of the compare stage
+   * - D12
+     - The workload may accept only 95% of cycles, so its power is below full
+       load and an IR run with its activity reads low.
+     - minor
+     - Limits of 0.55% (slice) and 1.7% (top), 2.25% in all, against
+       2.4% x 0.95 = 2.28%.
+     - ``ir`` at slice and top
+   * - D13
+     - Counted to the handshake, the first pipeline gives a hit latency of 9,
+       the limit itself.
+     - minor
+     - The pipeline now gives 8, defined once from acceptance to take.
+     - testbench ``hits`` (``FIGURE hit_latency_cycles``)
+   * - D14
+     - The eight data macros alone are 134 um wide, wider than the plan's
+       first slice.
+     - minor
+     - Slice of about 200 x 145 um.
+     - slice placement at 63% and the floorplan check in CI
+   * - D15
+     - ``rsp_ready`` enables 1,040 head flops in about 370 ps of 407.
+     - minor
+     - ``rsp_ready`` drives clock-gate enables rather than every flop.
+     - top placement timing
+   * - D16
+     - A write to ``CTRL`` while the core is in reset is lost, and a counter
+       read returns a value under reset, both with OKAY.
+     - minor
+     - SLVERR while the core is in reset or sweeping. STATUS shows core ready.
+     - testbench ``core_reset`` (register accesses during the reset and
+       the sweep) and ``axi``
+   * - D17
+     - Credits around a reset are undefined, so a credit pulse during reset,
+       or a fill of a fetch from before it, could be counted after it.
+     - minor
+     - Request credits count from the first cycle after ``rst_n`` rises. Return
+       credits are granted after the sweep. The NoC port shares ``rst_n``.
+     - testbench ``core_reset`` (credit in the first cycle after reset,
+       credits pulsed during reset)
+   * - D18
+     - ``UNPIN``, ``FILL``, ``RELEASE`` and lookups that are not full hits enable
+       more macros than they use.
+     - minor
+     - ``UNPIN`` enables none, ``FILL`` and ``RELEASE`` one tag macro, and a
+       lookup that is not a full hit reads no data.
+     - enable counts of ``workload`` and ``sparse``
+   * - D19
+     - The kit's SRAM models OR a write into the old word, so a fill into a
+       reused way reads back corrupted.
+     - minor
+     - Own whole-word models, bound in every run, netlists included.
+     - every testbench run (fills into reused ways)
+   * - D20
+     - On a fully pinned set, a waiter can lose every freed way to younger
+       lookups and starve.
+     - minor
+     - A freed way goes to the oldest waiting row of its set. Replaying the
+       waiter when a way unpins did not achieve this, because a new lookup
+       can take the way first (message model). The tracker now hands the way
+       over with a ``FILL`` of the waiting row's tag and valids 0.
+     - ``model/jec_messages.m`` (way order and liveness), testbench
+       ``tables`` (sections "fully pinned set", "ce-4" and "ce-5")
+   * - D21
+     - A sector that gave an uncorrectable error stays valid and keeps failing.
+       The plan did not say what happens.
+     - minor
+     - None. The sector stays valid, every lookup of it reports ``rsp_err`` and
+       the word is counted. Invalidating it would need a tag write outside the
+       tracker's op order, which races with fills of the row. Software can
+       sweep.
+     - testbench ``ecc`` (stored uncorrectable error)
+   * - D22
+     - One lookup a cycle with 10% misses was read as a relaxed rate.
+     - minor
+     - None. At one response a cycle a miss's slot is lost unless a queued
+       response fills it, so no finite queue reaches 100% with misses. The
+       goal stays 95%, and a stream of hits must run at 100%.
+     - ``workload`` (``FIGURE lookup_rate_pct``), ``hits`` (hit streams)
+   * - S1
+     - The tracker sends ``UNPIN`` for row A in way 2. A lookup to A enters the
+       slice just before it, partial-hits way 2 and reports. If the tracker
+       merges that report, way 2 is unpinned before the fetch lands, becomes a
+       victim, and the fill writes A over the new row.
+     - serious
+     - A report for a row whose ``UNPIN`` marker has not returned is not
+       merged. The lookup waits and is replayed after the marker.
+     - ``model/jec_messages.m``, testbench ``partial`` (sections "ce-2"
+       and "unpin race")
+   * - S2
+     - Waiting slots are free but all 32 fetch entries are in flight, and a
+       miss report needs a new fetch. It has nowhere to go.
+     - serious
+     - Each admitted lookup also reserves a fetch entry, given back on a full
+       hit or when its report merges.
+     - ``model/jec_messages.m``, testbench ``tables`` (section "ce-3")
+   * - S3
+     - New lookups take the slices' op slot every cycle (a stream to one slice,
+       or to one half while replays are due there). Tracker ops never enter,
+       so fills never land and waiters never return.
+     - serious
+     - A tracker op that has waited 16 cycles forces ``lkp_ready`` low for one
+       cycle. This costs at most one lookup in 17 on such a stream, and
+       nothing measurable on hashed traffic.
+     - testbench ``backpressure`` (starvation guard), ``workload``
+       (``FIGURE lookup_rate_pct``)
+   * - S4
+     - A fetch is in flight when ``rst_n`` falls. The memory behind the NoC
+       keeps running and its reply arrives after reset, when a new fetch has
+       reused the tag, and is written as that fetch's data.
+     - serious
+     - The NoC port grants its first request credit after a reset only once
+       every reply to an earlier request has arrived and been discarded.
+     - testbench ``core_reset`` (reset in mid-traffic, with the NoC model
+       discarding old replies)
+   * - S5
+     - The hash spreads ordinary traffic, but a four-sector lookup every cycle
+       can go to one slice. That slice then carries 42 mW of SRAM power
+       (52.5 mW at 1.25 times), eight times its share, while the grids and
+       the IR split assume the share.
+     - serious
+     - The specification derives what the slice and top grids must carry for
+       that load. The IR run with one-slice activity has not been run yet.
+     - ``ir`` at slice and top with one-slice activity
+

@@ -1,0 +1,124 @@
+===========================
+Jesolo-EC integration notes
+===========================
+
+Jesolo-EC is delivered as one hardened block, ``jesolo_ec``, of about
+846 x 405 um on ASAP7. It contains eight placements of one hardened partition,
+``jec_slice``, and the top logic in the spine between them. The die carries
+four copies, one per memory-side cluster, each between its cluster's pooling
+unit and NoC port. The ports are specified in `interface.rst <interface.rst>`_
+and the design in `specification.rst <specification.rst>`_.
+
+What is hardened
+================
+
+============  ==================================  ==============================================
+Level         Contents                            Routing layers
+============  ==================================  ==============================================
+jec_slice     4 tag, 8 data and 4 check macros    M1 to M6, supply pins on M6
+              of the kit, slice logic
+jesolo_ec     eight ``jec_slice``, spine logic,   M1 to M7 for signals, M8 and M9 for power only
+              port buffers
+============  ==================================  ==============================================
+
+The macros are the kit's ``fakeram7_64x28``, ``fakeram_256x128`` and
+``fakeram7_256x32``. Their Liberty views are typical-only, so SRAM timing and
+power figures in our reports are estimates.
+
+Clocks
+======
+
+- ``clk`` is the core clock, 1.4 GHz (714 ps).
+- ``aclk`` is the cluster's 700 MHz clock, divided from the core clock outside
+  the block. Its rising edges must coincide with every second rising edge of
+  ``clk`` at the block's pins.
+- The constraints define both clocks from time 0 at their pins and time the
+  paths between them with one core cycle. Any phase error between the two
+  pins that the chip adds comes out of those paths' slack. There is no
+  synchronizer between them.
+- Both clocks must run while their resets are asserted.
+- In mode ``shift`` both pins carry the 100 MHz scan clock.
+
+The port budgets assume the pooling unit abuts the south edge (286 ps), the
+NoC port is across a channel (357 ps), and the AXI4-Lite master has 715 ps of
+the ``aclk`` cycle.
+
+Resets and their sequencing
+===========================
+
+- ``rst_n`` and ``aresetn`` are synchronous and active low. The chip must
+  deliver each already synchronized to its own clock. One cycle low is enough,
+  because the block stretches the slices' reset to 8 cycles itself.
+- The two may be asserted and released in any order. Each alone has a defined
+  outcome, given in `interface.rst <interface.rst>`_.
+- The pooling unit and the NoC port's link logic must share ``rst_n`` with
+  the block, because a reset drops every lookup and fetch in flight.
+- After ``rst_n`` rises the block sweeps its cache. ``lkp_ready`` and the
+  fill-return credits come up when the sweep has ended, more than 72 cycles
+  later. STATUS bit 0 (CORE_READY) shows the same point to software.
+
+Credits
+=======
+
+- Fill requests. The NoC port grants request credits by pulsing ``frq_credit``,
+  one cycle per credit, from the first cycle after ``rst_n`` rises. The block
+  never has more than 32 requests in flight, so 32 credits are enough for full
+  rate. After a reset the NoC port must grant its first credit only when every
+  reply to an earlier request has arrived and been discarded at the port.
+- Fill returns. The block grants two return credits after its sweep and one
+  each time a return buffer is freed. The NoC port must send ``frt_valid`` only
+  against a credit, with the request's tag and mask.
+- A fill round trip below about 225 cycles (160 ns) keeps the sustained lookup
+  rate.
+  Longer round trips slow lookups through ``lkp_ready`` but lose none.
+
+Pin order
+=========
+
+Lookup, response and both fill links lie in the middle 300 um of the south
+edge, the pooling unit's pins west of the middle and the NoC port's east of
+it, on every second M7 track. The data buses are interleaved by sector, so
+byte ``b`` of all four sectors lie side by side. AXI4-Lite, clocks, resets
+and test pins are on the west edge at the spine's end, on M6. The full order
+is listed in `pin_order.rst <pin_order.rst>`_.
+
+Power
+=====
+
+- Supplies are ``VDD`` and ``VSS``, with no power domains or switches.
+- The block is fed from bumps on a 50 um grid, centred on the block, with
+  ``VDD`` and ``VSS`` alternating in both directions. Each bump lands on M9
+  straps under its pad.
+- M8 and M9 carry power only, in strap pairs every 10 um. M7 straps cross the
+  slices and land on the slices' M6 supply pins. M5 and M6 straps and M1 and M2
+  rails feed the spine's cells.
+- The static IR drop limit of 3% per rail at 1.25 times full load is shared
+  out as 0.55% in the slices and 1.7% in the top. A chip grid above the bumps
+  must add no drop of its own beyond what is left.
+
+Test
+====
+
+- Full scan. ``scan_en`` and ``test_mode`` force every clock gate open. Chains
+  0 to 15 run on ``clk`` through the top and then each slice in turn, and chain
+  16 runs on ``aclk``. ``scan_en`` and ``test_mode`` must be low in functional
+  mode.
+- Memory BIST runs at speed from the CTRL register, with results in STATUS.
+  It leaves the cache empty.
+
+Views
+=====
+
+``make`` builds the views that the chip needs for each level under
+``build/``. Nothing built is committed.
+
+=========  ==========================================================
+View       Use
+=========  ==========================================================
+GDS        layout, with the slices and macros merged
+LEF        abstract for placement and routing at chip level
+Liberty    timing model at the slow and fast corners
+netlist    routed Verilog netlist, with scan stitched
+SPEF       extracted parasitics of the routed block
+SDC        constraints of modes ``func`` and ``shift``
+=========  ==========================================================

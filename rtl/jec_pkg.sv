@@ -105,4 +105,27 @@ package jec_pkg;
     return key;
   endfunction
 
+  // SEC-DED CODE
+  // Hsiao (72,64) check matrix, one column per data bit, data bit 63 first.
+  // Check bit k has the column 1 << k. Data bits take every weight-3 column
+  // and the eight weight-5 columns that have one nibble all ones.
+  localparam logic [WORD_BITS-1:0][CHECK_BITS-1:0] SECDED_COLUMNS = {
+    8'h8F, 8'h4F, 8'h2F, 8'h1F, 8'hF8, 8'hF4, 8'hF2, 8'hF1,
+    8'hE0, 8'hD0, 8'hB0, 8'h70, 8'hC8, 8'hA8, 8'h68, 8'h98,
+    8'h58, 8'h38, 8'hC4, 8'hA4, 8'h64, 8'h94, 8'h54, 8'h34,
+    8'h8C, 8'h4C, 8'h2C, 8'h1C, 8'hC2, 8'hA2, 8'h62, 8'h92,
+    8'h52, 8'h32, 8'h8A, 8'h4A, 8'h2A, 8'h1A, 8'h86, 8'h46,
+    8'h26, 8'h16, 8'h0E, 8'hC1, 8'hA1, 8'h61, 8'h91, 8'h51,
+    8'h31, 8'h89, 8'h49, 8'h29, 8'h19, 8'h85, 8'h45, 8'h25,
+    8'h15, 8'h0D, 8'h83, 8'h43, 8'h23, 8'h13, 8'h0B, 8'h07
+  };
+
+  // TOP LEVEL
+  localparam int ROW_ENTRIES = FETCH_ENTRIES;
+  localparam int ROW_INDEX_BITS = FETCH_BITS;
+  localparam int REPORT_QUEUE_DEPTH = 16;
+  localparam int GUARD_CYCLES = 16;
+  localparam int RESET_HOLD_CYCLES = 8;
+  localparam int RESPONSE_BITS = ROW_BITS + SECTORS + ID_BITS + 1;
+
 endpackage

@@ -1,0 +1,32 @@
+// Half-sector data memory, behind its own clock gate.
+module jec_sram_data (
+  input  logic clk,
+  input  logic test_enable,
+  input  logic chip_enable,
+  input  logic write_enable,
+  input  logic [7:0] address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic macro_clk;
+
+  // MACRO CLOCK
+  jec_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  // MACRO
+  fakeram_256x128 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (macro_clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule

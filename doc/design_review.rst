@@ -8,7 +8,7 @@ concrete cases through it and recomputed its budgets. Findings D1 to D22 come
 from that review. The decisions that fixed what the plan left open (ports,
 pipeline, tracker rules and registers) were reviewed the same way, and S1 to S5
 are its findings. Every fix below is part of the
-`specification <specification.rst>`_.
+`specification <specification.rst>`__.
 
 The last column names the testbench run, protocol model or flow run that
 covers the finding. Results are reported in the README and the run records.
@@ -48,7 +48,8 @@ covers the finding. Results are reported in the README and the run records.
      - At most one ``LOOKUP`` per half enters the slices a cycle, counted at
        slice entry. One response bank per half with one write port.
      - ``model/jec_slice_pipe.m``, the answered-once scoreboard of every
-       run, with fills contending in ``backpressure`` and ``workload``
+       run, with fills contending in ``backpressure`` (sections "ce-6" and
+       "ce-7" for the bank limits) and ``workload``
    * - D4
      - All 32 fetch entries and 64 waiters are busy (a cold burst, or a fill
        round trip above 320 cycles) while ``lkp_ready`` stays high. The next

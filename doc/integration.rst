@@ -2,12 +2,12 @@
 Jesolo-EC integration notes
 ===========================
 
-Jesolo-EC is delivered as one hardened block, ``jesolo_ec``, of about
-846 x 405 um on ASAP7. It contains eight placements of one hardened partition,
+Jesolo-EC is delivered as one hardened block, ``jesolo_ec``, of
+846.9 x 401.2 um on ASAP7. It contains eight placements of one hardened partition,
 ``jec_slice``, and the top logic in the spine between them. The die carries
 four copies, one per memory-side cluster, each between its cluster's pooling
-unit and NoC port. The ports are specified in `interface.rst <interface.rst>`_
-and the design in `specification.rst <specification.rst>`_.
+unit and NoC port. The ports are specified in `interface.rst <interface.rst>`__
+and the design in `specification.rst <specification.rst>`__.
 
 What is hardened
 ================
@@ -50,7 +50,7 @@ Resets and their sequencing
   deliver each already synchronized to its own clock. One cycle low is enough,
   because the block stretches the slices' reset to 8 cycles itself.
 - The two may be asserted and released in any order. Each alone has a defined
-  outcome, given in `interface.rst <interface.rst>`_.
+  outcome, given in `interface.rst <interface.rst>`__.
 - The pooling unit and the NoC port's link logic must share ``rst_n`` with
   the block, because a reset drops every lookup and fetch in flight.
 - After ``rst_n`` rises the block sweeps its cache. ``lkp_ready`` and the
@@ -80,7 +80,7 @@ edge, the pooling unit's pins west of the middle and the NoC port's east of
 it, on every second M7 track. The data buses are interleaved by sector, so
 byte ``b`` of all four sectors lie side by side. AXI4-Lite, clocks, resets
 and test pins are on the west edge at the spine's end, on M6. The full order
-is listed in `pin_order.rst <pin_order.rst>`_.
+is listed in `pin_order.rst <pin_order.rst>`__.
 
 Power
 =====
@@ -100,8 +100,8 @@ Test
 ====
 
 - Full scan. ``scan_en`` and ``test_mode`` force every clock gate open. Chains
-  0 to 15 run on ``clk`` through the top and then each slice in turn, and chain
-  16 runs on ``aclk``. ``scan_en`` and ``test_mode`` must be low in functional
+  0 to 15 run on ``clk`` through slices 0 to 7 in turn and then through the
+  top's flops, and chain 16 runs on ``aclk``. ``scan_en`` and ``test_mode`` must be low in functional
   mode.
 - Memory BIST runs at speed from the CTRL register, with results in STATUS.
   It leaves the cache empty.
@@ -109,16 +109,24 @@ Test
 Views
 =====
 
-``make`` builds the views that the chip needs for each level under
-``build/``. Nothing built is committed.
+Each level is built under ``build/`` by make, and nothing built is committed.
+The flow reaches placement today, so the views below come from the placed
+database. GDS, the routed netlist and SPEF will come from the routed
+database once the flow routes, and are not built yet.
 
-=========  ==========================================================
-View       Use
-=========  ==========================================================
-GDS        layout, with the slices and macros merged
-LEF        abstract for placement and routing at chip level
-Liberty    timing model at the slow and fast corners
-netlist    routed Verilog netlist, with scan stitched
-SPEF       extracted parasitics of the routed block
-SDC        constraints of modes ``func`` and ``shift``
-=========  ==========================================================
+=========================  =====================================  ==================================
+View                       File                                   Target
+=========================  =====================================  ==================================
+netlist, synthesized       ``build/LEVEL/1_synth.v``              ``make synth-slice``, ``synth-top``
+netlist, placed            ``build/LEVEL/3_place.v``              ``make place-slice``, ``place-top``
+LEF abstract               ``build/LEVEL/LEVEL.lef``              ``make views-slice``, ``views-top``
+Liberty, three corners     ``build/LEVEL/LEVEL_slow.lib``,        ``make views-slice``, ``views-top``
+                           ``_typical.lib``, ``_fast.lib``
+SDC, modes func and shift  ``constraints/LEVEL_func.sdc``,        source files, no build
+                           ``constraints/LEVEL_shift.sdc``
+GDS                        not built yet
+SPEF                       not built yet
+=========================  =====================================  ==================================
+
+``LEVEL`` is ``jec_slice`` or ``jesolo_ec``. The top's views are the ones the
+chip needs, and the slice's are used by the top's own flow.

@@ -7,7 +7,7 @@ fill request and fill return), an AXI4-Lite register slave on ``aclk``, and
 its clock, reset and test pins. The lookup and response links face the
 pooling unit, the fill links face the NoC port. Everything below is what a
 testbench can observe at these pins. The design behind them is in
-`specification.rst <specification.rst>`_.
+`specification.rst <specification.rst>`__.
 
 Ports
 =====
@@ -19,9 +19,9 @@ clock's rising edge at the pin. Every link output is driven from a register.
 Port               Dir  Width  Clock  Budget  Meaning
 =================  ===  =====  =====  ======  ====================================================
 clk                in   1                     core clock, 714 ps
-rst_n              in   1      clk            core reset, synchronous, active low
+rst_n              in   1      clk    357 ps  core reset, synchronous, active low
 aclk               in   1                     register clock, 1,428 ps, rises with every second ``clk`` edge
-aresetn            in   1      aclk           register reset, synchronous, active low
+aresetn            in   1      aclk   357 ps  register reset, synchronous, active low
 lkp_valid          in   1      clk    286 ps  lookup offered
 lkp_ready          out  1      clk    286 ps  lookup can be taken (a register output)
 lkp_key            in   32     clk    286 ps  table in 31:26, row in 25:0
@@ -60,15 +60,15 @@ axi_rvalid         out  1      aclk   715 ps  read data valid
 axi_rready         in   1      aclk   715 ps  read data ready
 axi_rdata          out  32     aclk   715 ps  read data
 axi_rresp          out  2      aclk   715 ps  OKAY (0) or SLVERR (2)
-scan_en            in   1                     scan shift enable, forces clock gates open
-test_mode          in   1                     test mode, forces clock gates open
-scan_in            in   17                    chains 0 to 15 on ``clk``, chain 16 on ``aclk``
-scan_out           out  17                    chains 0 to 15 on ``clk``, chain 16 on ``aclk``
+scan_en            in   1      clk    36 ps   scan shift enable, forces clock gates open
+test_mode          in   1      clk    36 ps   test mode, forces clock gates open
+scan_in            in   17     both   36 ps   chains 0 to 15 on ``clk``, chain 16 on ``aclk``
+scan_out           out  17     both   36 ps   chains 0 to 15 on ``clk``, chain 16 on ``aclk``
 =================  ===  =====  =====  ======  ====================================================
 
-The budgets of the reset and test pins, and those of mode ``shift`` (100 MHz),
-are set in the block's constraints. ``scan_en`` and ``test_mode`` are held low
-in mode ``func``.
+In mode ``shift`` both clocks run at 100 MHz and every port has a budget of
+2,000 ps. ``scan_en`` and ``test_mode`` are held low in mode ``func``, where
+the scan ports keep nearly the whole cycle for the block.
 
 Lookup and response
 ===================
@@ -78,7 +78,7 @@ A lookup is taken at the rising edge of ``clk`` at which ``lkp_valid`` and
 ``lkp_ready`` does not depend on ``lkp_valid``. Nothing happens in a cycle in
 which ``lkp_ready`` is low.
 
-- A mask of 0 asks for all four sectors and is answered with ``rsp_mask`` 4'hF.
+- A mask of 0 asks for all four sectors.
 - IDs of lookups that are taken and not yet answered must be distinct. This is
   the requester's rule.
 - Every lookup taken is answered exactly once, unless ``rst_n`` falls first.
@@ -87,7 +87,8 @@ A response is taken at the edge at which ``rsp_valid`` and ``rsp_ready`` are
 both high. While ``rsp_valid`` is high and ``rsp_ready`` low, every ``rsp_``
 output holds its value.
 
-- ``rsp_mask`` is the lookup's mask. Sectors outside it read as zero.
+- ``rsp_mask`` is the lookup's mask, or 4'hF for a mask of 0. Sectors outside
+  it read as zero.
 - ``rsp_err`` is high when any 64-bit word of a returned sector had an
   uncorrectable error. That word is returned as stored. Single-bit errors are
   corrected and not flagged.
@@ -113,8 +114,8 @@ credit output high for one cycle per credit.
 Fill request (block to NoC port):
 
 - The block's request credit counter is 0 while ``rst_n`` is low. It counts
-  ``frq_credit`` from the first cycle after ``rst_n`` rises, and pulses while
-  ``rst_n`` is low are ignored.
+  every ``frq_credit`` pulse sampled at an edge at which ``rst_n`` is sampled
+  high, and ignores the others.
 - ``frq_valid`` is high for one cycle per request, and only when the block
   holds a credit.
 - Each request fetches the sectors in ``frq_mask`` of row ``frq_key``. The block
@@ -133,8 +134,8 @@ Fill return (NoC port to block):
 - ``frt_data`` carries all four sectors. Sectors outside ``frt_mask`` are
   ignored.
 
-Reset of the NoC side. The NoC port and the pooling unit share ``rst_n`` with
-the block. After a reset the NoC port grants its first request credit only
+The NoC port and the pooling unit share ``rst_n`` with the block. After a
+reset the NoC port grants its first request credit only
 when every reply to a request from before the reset has arrived at the NoC
 port and been discarded there. A reply to an old request can then never meet
 a new request that reuses its tag.
@@ -186,10 +187,13 @@ Bits     Name         Meaning
 - ID, STATUS and the HOT_MASK registers always answer OKAY. Writes to ID and
   STATUS have no effect.
 - An unmapped address gets SLVERR. A read returns 0 and a write has no effect.
-- A write acts on the core within two core cycles of its response being
-  offered. A read taken at the same edge as a write's response, or earlier,
-  sees the state before that write. A read taken at a later edge sees its
-  effect (a cleared counter, BUSY after a CTRL write, a new HOT_MASK).
+- A read's data is sampled one ``aclk`` cycle after its address is taken. A
+  read whose address is taken after a write's response has been offered sees
+  that write's effect (a cleared counter, BUSY after a CTRL write, a new
+  HOT_MASK). A read taken earlier may see the state before it.
+- A counter clear acts at a core edge within two core cycles after the write
+  response is offered. Events up to four core cycles before the response may
+  be lost with it, and every event after that edge is counted.
 
 Where requests meet
 ===================
@@ -206,7 +210,7 @@ two lookups to one set, every way pinned        both wait, and the set's next fr
 same ID on two outstanding lookups              both answered with that ID, order free (the requester's rule is broken)
 response order                                  free, each lookup answered exactly once
 HOT_MASK write and a miss of that table         the miss uses either the old or the new mask, order free
-counter clear and a counted event, same cycle   the clear wins, the event is not counted
+counter clear and counted events around it      events within the window above may be lost
 CTRL write while CORE_READY is low              SLVERR, no effect
 sweep or BIST started during traffic            lookups taken before ``lkp_ready`` fell are answered, then every row is invalid
 uncorrectable error in a stored sector          ``rsp_err`` on every lookup of that sector until the row is replaced or swept
@@ -225,9 +229,11 @@ at which ``rst_n`` is sampled high, and edge A the first rising edge of
 
 - One cycle low is enough. The block holds the slices in reset for at least 8
   cycles after edge R, with their clocks running.
-- While ``rst_n`` is sampled low, ``lkp_ready``, ``rsp_valid``, ``frq_valid``
-  and ``frt_credit`` are low, and ``lkp_valid``, ``frq_credit`` and ``frt_valid``
-  are ignored.
+- The block is in reset from the first edge at which ``rst_n`` is sampled
+  low. ``lkp_ready``, ``rsp_valid``, ``frq_valid`` and ``frt_credit`` are low
+  from the cycle after that edge, ``frq_credit`` and ``frt_valid`` are ignored,
+  and a lookup or fill return taken at that edge is dropped with those in
+  flight.
 - Lookups in flight and responses not yet taken are dropped without a
   response. Fetches in flight are forgotten, and their replies are discarded
   by the NoC port. A CTRL command still on its way to the core is dropped.
@@ -236,15 +242,13 @@ at which ``rst_n`` is sampled high, and edge A the first rising edge of
   credits follow.
 - The counters read 0. STATUS reads 0 until the slices leave reset, shows
   BUSY during the sweep, and then CORE_READY and SWEEP_DONE. BIST_FAIL is
-  cleared. HOT_MASK keeps its
-  value. The AXI4-Lite slave keeps answering, with SLVERR for CTRL and the
-  counters until CORE_READY is set.
+  cleared. HOT_MASK keeps its value. The AXI4-Lite slave keeps answering,
+  with SLVERR for CTRL and the counters until CORE_READY is set.
 
 ``aresetn`` alone (``rst_n`` high):
 
-- From the first ``aclk`` edge at which ``aresetn`` is sampled low, the slave's
-  ready and valid outputs are low and it takes no request. A request in
-  progress, or one taken at that edge, is dropped without a response.
+- While ``aresetn`` is low the slave's ready and valid outputs are low, and
+  it takes no request. A request in progress is dropped without a response.
 - Every HOT_MASK register returns to 0, so misses fetch only their requested
   sectors until the mask is written again.
 - Lookups, responses, fills, counters, STATUS and a sweep or BIST in progress
@@ -256,6 +260,6 @@ First cycle after each reset:
   low). The first lookup taken after the sweep misses.
 - A ``frq_credit`` pulse sampled at edge R or later is counted. One sampled
   while ``rst_n`` is sampled low is ignored.
-- An AXI4-Lite request offered in the first ``aclk`` cycle after edge A is
-  taken at the next edge and answered normally. A request to CTRL or a counter
+- The slave's ready outputs are high in the cycle that ends at edge A, so a
+  request offered there is taken at edge A and answered normally. A request to CTRL or a counter
   in the first cycle after edge R gets SLVERR.

@@ -19,8 +19,8 @@ tag per row rather than per sub-line, and we choose the transfer per embedding
 table. A miss fetches its requested sectors together with its table's
 hot-sector mask, in one transfer.
 
-The ports and registers are specified in `interface.rst <interface.rst>`_ and
-the notes for chip integration are in `integration.rst <integration.rst>`_.
+The ports and registers are specified in `interface.rst <interface.rst>`__ and
+the notes for chip integration are in `integration.rst <integration.rst>`__.
 
 Levels
 ======
@@ -29,7 +29,7 @@ Levels
 Level      Module       Instances                     Clocks           Modes
 =========  ===========  ============================  ===============  ===============
 top        jesolo_ec    one                           clk, aclk        func, shift
-partition  jec_slice    u_slice_0 to u_slice_7        clk              func, shift
+partition  jec_slice    g_slice[0..7].u_slice         clk              func, shift
 =========  ===========  ============================  ===============  ===============
 
 ``NUM_SLICES`` is the sizing parameter of ``jesolo_ec``. It takes 4 or 8. The
@@ -158,9 +158,10 @@ outcome at edge 3 is one of the following.
   sectors are read, LRU is updated and the response follows at edge 6.
 - **Partial hit.** A way matches but lacks a requested sector. The way is
   pinned, LRU is updated and a ``MISS`` report carries the way and its valids.
-- **Miss.** No way matches. The victim is the least recently used of the
-  ways that are neither pinned nor claimed, taking an invalid one first if
-  there is one. It is pinned and claimed,
+- **Miss.** No way matches. Of the ways that are neither pinned nor claimed,
+  the victim is the lowest one with no valid sector, else the least recently
+  used way if it is free, else the lowest free way. Full hits, partial hits
+  and claims update the LRU order. It is pinned and claimed,
   and the report carries it with valids 0.
 - **All pinned.** No way matches and every way is pinned or claimed. Nothing
   changes, and the report says so.
@@ -218,8 +219,8 @@ Reports are handled one a cycle, in the order in which each slice sent them.
   reach the slice first.
 
 The rules below keep the tracker's view in step with the slices. They were
-settled with the message model (`protocol_models.rst <protocol_models.rst>`_),
-whose counterexamples are testbench cases.
+settled with the message model (`protocol_models.rst <protocol_models.rst>`__),
+whose counterexamples become testbench cases.
 
 - **Markers (D2).** Every ``FILL``, ``RELEASE`` and ``UNPIN`` returns a marker down
   the in-order report path, and the tracker checks each against the oldest
@@ -249,16 +250,16 @@ whose counterexamples are testbench cases.
   sectors, which clears the claim and keeps the pin. The way then misses for
   every key, the new row is pending on it, and its fetch is issued. A miss
   that claims a victim in a set where an older row waits hands its victim to
-  that row and joins the queue itself. A way freed
-  before any row waited wakes the oldest waiting row when its marker returns,
-  and that row's lookups are replayed. A younger lookup can therefore never
+  that row and joins the queue itself. A way freed before any row waited
+  wakes the oldest waiting row when its marker returns, and that row's
+  lookups are replayed. A younger lookup can therefore never
   take a freed way ahead of an older waiting row.
 - **Op entry (D3).** At most one ``LOOKUP`` a cycle enters the slices of each
   half, counted where the op enters the slice. A tracker op enters beside a new
   lookup only in another slice, a tracker ``LOOKUP`` only in the other half, and
-  only when its response bank has an entry free for it. While ``lkp_ready`` is
-  high the bank must keep one more entry free, for a new lookup that may be
-  accepted at the same edge (pipeline model).
+  only when its response bank has an entry free for it. ``lkp_ready`` counts a
+  waiting tracker ``LOOKUP`` as if it entered, so a replay and a new lookup
+  accepted at the same edge can never overrun a bank (pipeline model).
 - **Starvation guard (S3).** New lookups have priority over tracker ops because
   the ingress register cannot stall. A tracker op that has waited 16 cycles
   forces ``lkp_ready`` low for one cycle, which frees the op slot for it.
@@ -278,8 +279,8 @@ Protocol models
 The rules above, and the bank rules under "Response bank depth", were fixed
 with two Murphi models before the tracker and slice control were written. The
 models, their sizes and what they leave out are described in
-`protocol_models.rst <protocol_models.rst>`_. Each counterexample they found
-is a testbench case:
+`protocol_models.rst <protocol_models.rst>`__. Each counterexample they found
+becomes a testbench case:
 
 ======  ====================================================  ===================================
 Case    Failure without the rule                              Testbench
@@ -292,9 +293,9 @@ CE-4    new lookup takes a freed way ahead of an older        ``tables``, sectio
         waiting row
 CE-5    woken row that still owes a victim claims a           ``tables``, section "ce-5"
         second way
-CE-6    replay and new lookup take the last bank entry at     ``bank_full_replay_race``
+CE-6    replay and new lookup take the last bank entry at     ``backpressure``, section "ce-6"
         one edge
-CE-7    ``lkp_ready`` from the count before the same cycle's  ``bank_fill_back_to_back``
+CE-7    ``lkp_ready`` from the count before the same cycle's  ``backpressure``, section "ce-7"
         acceptance overruns a bank
 ======  ====================================================  ===================================
 
@@ -376,16 +377,18 @@ asynchronous reset.
   domain.
 
 What each reset alone does at the ports is given in
-`interface.rst <interface.rst>`_.
+`interface.rst <interface.rst>`__.
 
 Test
 ====
 
 - **Scan.** Full scan with synchronous resets, shifted at 100 MHz in mode
-  ``shift``. Each slice has 16 chains. The top has 16 core chains, each threading
-  the top's core flops and then chain ``i`` of slices 0 to 7 in order, and one
-  ``aclk`` chain (``scan_in[16]`` to ``scan_out[16]``). The RTL carries the
-  chain ports only, and the flow inserts and stitches the scan flops.
+  ``shift``. Each slice has 16 chains. The top has 16 core chains. Core chain
+  ``i`` runs from ``scan_in[i]`` through chain ``i`` of slices 0 to 7 in order,
+  then through a share of the top's ``clk`` flops from the east end of the
+  spine to the west, to ``scan_out[i]``. The ``aclk`` flops form chain 16
+  (``scan_in[16]`` to ``scan_out[16]``). The RTL wires the chains through the
+  slices, and the flow swaps in the scan flops and stitches them.
 - **Memory BIST.** Each slice has a March C- engine that tests its 16 macros in
   parallel, at speed in mode ``func``, with whole words of solid 0 and 1
   backgrounds. It is started from the control register, after the same drain
@@ -397,13 +400,14 @@ Test
 Floorplan
 =========
 
-The plan below is the starting point of the floorplan scripts. The measured
-outlines and utilizations are recorded in the run records.
+The floorplan scripts build the arrangement below and find every object by
+query. Measured outlines and utilizations are kept in the run records.
 
 Slice
 -----
 
-- About 200 x 145 um at 63% utilization, routed on M1 to M6.
+- 200.2 x 142.6 um at 63% utilization, routed on M1 to M6. The macro stack
+  sets the height (see "Slice outline").
 - The eight data macros stand in four mirrored pairs along the edge away from
   the spine, one pair a sector (``MY`` left, ``R0`` right), so their pins face a
   channel that holds the sector's read and write registers. The check macro of
@@ -416,20 +420,21 @@ Slice
 Top
 ---
 
-- About 846 x 405 um (2.1:1), routed on M1 to M7, with M8 and M9 for power
+- 846.9 x 401.2 um (2.1:1), routed on M1 to M7, with M8 and M9 for power
   only.
-- Two rows of four slices face a horizontal spine of about 100 um that holds
-  all top logic. The south row is placed ``MX``, so every slice shows its port
+- Two rows of four slices face a horizontal spine of 100.4 um that holds all
+  top logic. The south row is placed ``MX``, so every slice shows its port
   edge to the spine in the same bit order.
 - Slices 0 to 3 fill the two western columns (the west half) and slices 4 to 7
-  the eastern ones. Channels between slices are plain and at most 12 um.
+  the eastern ones, in a serpentine order so that each scan chain steps
+  between neighbours. Channels between slices are plain and 11.9 um wide.
 - Over the slices only M7 is free and it runs north-south, so every east-west
   top wire runs in the spine, on M4 and M6.
 - The collector is a tree along each half of the spine that ends in that
   half's response bank in the middle.
 - Lookup, response and fill pins lie in the middle 300 um of the south edge,
   pooling unit on one side and NoC port on the other, in the order of
-  `pin_order.rst <pin_order.rst>`_. They reach the spine on M7 over the two
+  `pin_order.rst <pin_order.rst>`__. They reach the spine on M7 over the two
   middle slices of the south row. A 10 um strip along the south edge holds the
   port buffers. AXI4-Lite, clock, reset and test pins are on the west edge at
   the spine's end.
@@ -460,21 +465,21 @@ the core area.
 
 - Width is set by the data macros. The eight alone are 8 x 16.72 = 134 um
   wide. With a 16 um register channel in each pair, four pairs take
-  4 x (2 x 16.72 + 16.02) = 197.8 um, and a 1.08 um inset on each side gives a
-  200 um slice.
-- Height is at least the stack of a data macro (84 um), a check macro (42 um),
-  their 2 um halos and a 10 um strip of port logic, 140 um of core.
-- At 63% a 200 x 145 um slice (197.8 x 142.8 um of core) holds 17,800 um2 of
-  cells and macros, which leaves about 4,800 um2 for standard cells after the
-  12,991 um2 of macros. That is an average of 0.13 um2 for the 37,000 cells of
-  the estimate, with scan flops at 0.36 um2 and simple gates at 0.04 to
-  0.12 um2.
-- A cell area ``A`` above 4,800 um2 makes the slice taller by
-  ``(A - 4,800) / (0.63 x 197.8)`` um, 0.8 um for every 100 um2.
+  4 x (2 x 16.72 + 16.02) = 197.8 um, 198.1 um on the site grid, and a
+  1.08 um inset on each side gives a 200.2 um slice.
+- Height is at least the stack of a data macro (84 um), a check macro
+  (42 um), their 2 um halos and a 10 um strip of port logic, 140 um, or
+  140.4 um of core in whole row pairs. The slice is 142.6 um high.
+- At 63% that core (198.1 x 140.4 um) holds 17,520 um2 of cells and macros,
+  which leaves 4,530 um2 for standard cells beside the 12,991 um2 of macros.
+- A cell area ``A`` above 4,530 um2 makes the slice taller by
+  ``(A - 4,530) / (0.63 x 198.1)`` um, 0.8 um for every 100 um2.
 
-The slice's cell area after the scan swap is to be measured at first
-synthesis of the whole slice, and the floorplan script sizes the height from
-it.
+The first synthesis of the complete slice gives about 23,400 cells including
+the 16 macros, with 6,758 flops and 3,565 um2 of standard cells, or
+4,058 um2 after the scan swap. That is 470 um2 below the 4,530 um2, so the
+stack sets the height. The floorplan is at 61.3% and placement, with its
+buffers, at 63%. The estimate of 37,000 cells a slice was high.
 
 Slice port edge
 ---------------
@@ -504,22 +509,22 @@ scan enable, test mode                   2
 **total**                                **2,484**
 =======================================  ======
 
-M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 horizontal tracks per um. The
-plan's 75 um spine offered about 1,900 usable tracks of 2,734, so about 70% is
-usable once the spine logic's pin access and the M6 straps have taken their
-share. At that fraction the cut needs 2,484 / (0.70 x 36.5) = 97 um, so a
-100 um spine leaves about 3%. This margin is small. The top's global route
+M4 (48 nm pitch) and M6 (64 nm pitch) give 36.5 horizontal tracks per um. A
+75 um spine offers about 1,900 usable tracks of its 2,734 (D8), so about 70%
+is usable once the spine logic's pin access and the M6 straps have taken
+their share. At that fraction the cut needs 2,484 / (0.70 x 36.5) = 97 um, so
+the 100.4 um spine leaves about 3%. This margin is small. The top's global route
 without overflow is the check, and the reports of a half can be gathered into
 two report buses (116 wires instead of 232) if it fails.
 
 Top outline
 -----------
 
-Four slices and three 12 um channels take 4 x 200 + 3 x 12 = 836 um, and a
-5 um margin at each end gives 846 um. Two slice rows, the spine and the port
-buffer strip take 2 x 145 + 100 + 10 = 400 um, and a 5 um margin on the north
-side gives 405 um, a ratio of 2.1. Every um that the slice grows in height
-adds 2 um to the die.
+Four slices and three channels of 11.9 um take 4 x 200.2 + 3 x 11.9 = 836.7 um,
+and margins of 5.2 and 5 um give 846.9 um. Two slice rows, the spine and the
+port buffer strip take 2 x 142.6 + 100.4 + 10.3 = 395.8 um, and a 5.4 um
+margin on the north side gives 401.2 um, a ratio of 2.1. Every um that the
+slice grows in height adds 2 um to the die.
 
 The south edge carries 2,163 signal pins (lookup 46, response 1,039, fill
 request 43, fill return 1,035) in the middle 300 um, one pin per 139 nm, or
@@ -589,8 +594,8 @@ taken, or at edge 4 when the lookup turns out not to be a full hit.
 - The bank therefore needs 8 + 1 = 9 entries for that stream to run at one
   lookup a cycle.
 - ``lkp_ready`` is registered from the reservations after the current
-  cycle's acceptance, and a replay enters only if an entry stays free for a
-  lookup accepted at the same edge, so a bank never holds more than 9.
+  cycle's acceptance and counts a waiting tracker ``LOOKUP`` of the half, so
+  a bank never holds more than 9.
 
 The two banks hold 2 x 9 x 1,040 = 18,720 flops, which dominates the top's
 cell count.
@@ -648,12 +653,19 @@ Two fill-return buffers sustain 0.1 fills a cycle while the credit loop
 Cell counts
 -----------
 
-============  ===============  ==========  ========================================
-Level         Requirement      Ceiling     Note
-============  ===============  ==========  ========================================
-jec_slice     37,000           74,000      recounted at first synthesis
-jesolo_ec     33,000           66,000      about 55,000 expected (D9), queue 18,720 flops
-============  ===============  ==========  ========================================
+============  ============  ==========  ==========================================
+Level         Requirement   Ceiling     First synthesis
+============  ============  ==========  ==========================================
+jec_slice     37,000        74,000      about 23,400 with the 16 macros, 6,758 flops
+jesolo_ec     33,000        66,000      76,191 with the 8 slices, 28,126 flops
+============  ============  ==========  ==========================================
+
+The top is 10,000 cells over its ceiling, where about 55,000 were expected
+(D9). The two response banks hold 18,708 of the 28,126 flops and a
+read multiplexer for each of their 1,040 bits. The tracker's row
+entries (2,190 flops), fill buffers (2,072), waiting slots (1,545) and report
+queue (1,095) hold most of the rest. The top misses its cell ceiling until
+this count comes down.
 
 IR drop split
 -------------

@@ -1,0 +1,2080 @@
+module jesolo_ec_tb;
+  import jec_ref_model::*;
+
+  // PORTS OF THE DESIGN
+  logic clk;
+  logic aclk;
+  logic rst_n;
+  logic aresetn;
+  logic lkp_valid;
+  logic lkp_ready;
+  logic [31:0] lkp_key;
+  logic [3:0] lkp_mask;
+  logic [7:0] lkp_id;
+  logic rsp_valid;
+  logic rsp_ready;
+  logic [1023:0] rsp_data;
+  logic [3:0] rsp_mask;
+  logic [7:0] rsp_id;
+  logic rsp_err;
+  logic frq_valid;
+  logic [31:0] frq_key;
+  logic [3:0] frq_mask;
+  logic [4:0] frq_tag;
+  logic frq_credit;
+  logic frt_valid;
+  logic [4:0] frt_tag;
+  logic [3:0] frt_mask;
+  logic [1023:0] frt_data;
+  logic frt_credit;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [11:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [11:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic scan_en;
+  logic test_mode;
+  logic [16:0] scan_in;
+  logic [16:0] scan_out;
+
+  jesolo_ec dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .aclk(aclk),
+    .aresetn(aresetn),
+    .lkp_valid(lkp_valid),
+    .lkp_ready(lkp_ready),
+    .lkp_key(lkp_key),
+    .lkp_mask(lkp_mask),
+    .lkp_id(lkp_id),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .rsp_mask(rsp_mask),
+    .rsp_id(rsp_id),
+    .rsp_err(rsp_err),
+    .frq_valid(frq_valid),
+    .frq_key(frq_key),
+    .frq_mask(frq_mask),
+    .frq_tag(frq_tag),
+    .frq_credit(frq_credit),
+    .frt_valid(frt_valid),
+    .frt_tag(frt_tag),
+    .frt_mask(frt_mask),
+    .frt_data(frt_data),
+    .frt_credit(frt_credit),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BENCH UNITS
+  jec_lookup_driver u_driver (
+    .lkp_valid(lkp_valid),
+    .lkp_ready(lkp_ready),
+    .lkp_key(lkp_key),
+    .lkp_mask(lkp_mask),
+    .lkp_id(lkp_id)
+  );
+
+  jec_response_monitor u_monitor (
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .rsp_mask(rsp_mask),
+    .rsp_id(rsp_id),
+    .rsp_err(rsp_err)
+  );
+
+  jec_noc_model u_noc (
+    .frq_credit(frq_credit),
+    .frq_valid(frq_valid),
+    .frq_key(frq_key),
+    .frq_mask(frq_mask),
+    .frq_tag(frq_tag),
+    .frt_valid(frt_valid),
+    .frt_tag(frt_tag),
+    .frt_mask(frt_mask),
+    .frt_data(frt_data),
+    .frt_credit(frt_credit)
+  );
+
+  jec_axi_master u_axi (
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp)
+  );
+
+  // CLOCKS
+  // aclk rises with every second rising edge of clk.
+  real period_ns;
+  real half_period_ns;
+
+  initial begin
+    clk = 1'b0;
+    aclk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.714;
+    end
+    half_period_ns = period_ns / 2.0;
+    bench_period_ns = period_ns;
+    forever begin
+      #(half_period_ns);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(half_period_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // RESET REQUESTS FROM THE TEST
+  bit rst_request = 1'b0;
+  bit aresetn_request = 1'b0;
+  int core_low_edges = 0;
+  int axi_low_edges = 0;
+  longint release_edge = 0;
+  longint axi_release_edge = 0;
+  bit checks_on = 1'b0;
+  bit sweep_watch = 1'b0;
+  bit sweep_seen_low = 1'b0;
+  longint sweep_watch_from = 0;
+
+  initial begin
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    rst_request = 1'b0;
+    aresetn_request = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    core_low_edges = 0;
+    axi_low_edges = 0;
+    release_edge = 0;
+    checks_on = 1'b0;
+    init();
+  end
+
+  // ONE STEP PER CYCLE
+  // Every bench input changes at the falling edge, and every handshake is judged there
+  // from the values that the next rising edge samples.
+  always @(negedge clk) begin
+    bit axi_edge;
+
+    now_edge++;
+    axi_edge = !aclk;
+
+    rst_n = rst_request;
+    if (axi_edge) begin
+      aresetn = aresetn_request;
+    end
+
+    if (!rst_n) begin
+      if (core_low_edges == 0) begin
+        core_reset();
+      end
+      core_low_edges++;
+      if (core_low_edges >= 2) begin
+        checks_on = 1'b1;
+        x_checks_on = 1'b1;
+      end
+    end else begin
+      if (core_low_edges > 0) begin
+        release_edge = now_edge;
+      end
+      core_low_edges = 0;
+    end
+
+    // END OF A REGISTER-STARTED SWEEP
+    // Rows are invalid from the point where lkp_ready comes back; by then every lookup
+    // and fetch must have drained.
+    if (sweep_watch && rst_n && now_edge >= sweep_watch_from) begin
+      if (lkp_ready === 1'b0) begin
+        sweep_seen_low = 1'b1;
+      end else if (sweep_seen_low) begin
+        if (outstanding_count != 0) begin
+          fail($sformatf("lkp_ready back after a sweep with %0d lookups unanswered", outstanding_count));
+          report_outstanding();
+        end
+        if (!fetches_idle()) begin
+          fail("lkp_ready back after a sweep with fetches in flight");
+        end
+        sweep();
+        sweep_watch = 1'b0;
+      end
+    end
+
+    u_noc.step(rst_n);
+    u_driver.step(rst_n);
+    u_monitor.step(rst_n);
+    if (axi_edge) begin
+      u_axi.drive(aresetn);
+    end
+
+    // QUIET PORTS IN RESET AND SWEEP
+    if (checks_on && !rst_n && core_low_edges >= 2) begin
+      if (lkp_ready !== 1'b0 || rsp_valid !== 1'b0 || frq_valid !== 1'b0 || frt_credit !== 1'b0) begin
+        fail($sformatf("port active while rst_n is low: lkp_ready %b rsp_valid %b frq_valid %b frt_credit %b",
+                       lkp_ready, rsp_valid, frq_valid, frt_credit));
+      end
+    end
+    // The slices stay in reset 8 cycles after edge R and then sweep 64 sets.
+    if (checks_on && rst_n && now_edge <= release_edge + 72) begin
+      if (lkp_ready !== 1'b0 || frt_credit !== 1'b0) begin
+        fail($sformatf("lkp_ready %b frt_credit %b only %0d cycles after rst_n rose, within the sweep",
+                       lkp_ready, frt_credit, now_edge - release_edge));
+      end
+    end
+  end
+
+  // AXI HANDSHAKES
+  // Judged a quarter cycle after the drive, so that a ready that follows its valid or aresetn
+  // combinationally is seen.
+  always @(negedge clk) begin
+    if (!aclk) begin
+      #(half_period_ns / 2.0);
+      u_axi.sample(aresetn, axi_low_edges > 0);
+      if (!aresetn) begin
+        axi_low_edges++;
+      end else begin
+        if (axi_low_edges > 0) begin
+          axi_release_edge = now_edge;
+        end
+        axi_low_edges = 0;
+      end
+    end
+  end
+
+  // WATCHDOG
+  longint watchdog_cycles = 60000;
+
+  always @(posedge clk) begin
+    if (now_edge > watchdog_cycles) begin
+      fail($sformatf("watchdog: run passed %0d cycles in section %s", watchdog_cycles, section_name));
+      report_outstanding();
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // HELPERS
+  string section_name = "reset";
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic void section(input string name);
+    section_name = name;
+    $display("section %s at edge %0d", name, now_edge);
+  endfunction
+
+  function automatic void report_outstanding();
+    int shown;
+    shown = 0;
+    for (int id = 0; id < IDS; id++) begin
+      if (busy[id] && shown < 12) begin
+        $display("  outstanding id %0d key %h mask %b accepted at edge %0d slice %0d", id, outstanding[id].key,
+                 outstanding[id].mask, outstanding[id].accept_edge, slice_of(outstanding[id].key));
+        shown++;
+      end
+    end
+    $display("  noc pending %0d, fill credits held %0d, request credits at block %0d", u_noc.pending.size(),
+             u_noc.fill_credits, u_noc.block_credits);
+  endfunction
+
+  task automatic lookup(input logic [31:0] key, input logic [3:0] mask, input bit uncontended = 1'b0);
+    u_driver.push(key, mask, uncontended);
+  endtask
+
+  task automatic wait_driver_idle(input string where, input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!u_driver.idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: lookups not accepted within %0d cycles", where, limit));
+        report_outstanding();
+        u_driver.queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  // Offer one lookup once the driver is free, and give back its ID at acceptance.
+  task automatic issue(input logic [31:0] key, input logic [3:0] mask, output int id, input int limit = 3000);
+    longint target;
+    int waited;
+    wait_driver_idle("issue");
+    target = u_driver.accepted_count + 1;
+    lookup(key, mask);
+    waited = 0;
+    while (u_driver.accepted_count < target && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_driver.accepted_count < target) begin
+      fail($sformatf("lookup of key %h not accepted within %0d cycles", key, limit));
+    end
+    id = u_driver.last_id;
+  endtask
+
+  task automatic release_withheld();
+    u_noc.withheld.delete();
+  endtask
+
+  // Wait until every lookup is answered and no fetch is in flight.
+  task automatic drain(input string where, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!(u_driver.idle() && outstanding_count == 0 && u_noc.idle())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: not drained after %0d cycles (%0d outstanding)", where, limit, outstanding_count));
+        report_outstanding();
+        return;
+      end
+    end
+    cycles(4);
+  endtask
+
+  task automatic wait_core_ready(input string where, input int limit = 4000);
+    int waited;
+    waited = 0;
+    while (lkp_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: lkp_ready not high after %0d cycles", where, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait for the next fetch of a key.
+  task automatic wait_fetch(input logic [31:0] key, input longint after_edge, input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!(u_noc.fetch_edge.exists(key) && u_noc.fetch_edge[key] > after_edge)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no fetch of key %h after edge %0d", key, after_edge));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_fill(input logic [31:0] key, input longint after_edge, input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!(u_noc.fill_edge.exists(key) && u_noc.fill_edge[key] > after_edge)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no fill of key %h after edge %0d", key, after_edge));
+        return;
+      end
+    end
+  endtask
+
+  // AXI ACCESSES
+  task automatic axi_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [31:0] read_data, output logic [1:0] response);
+    int target;
+    target = u_axi.completed + 1;
+    u_axi.request(write, address, data, strobe);
+    while (u_axi.completed < target) begin
+      @(posedge clk);
+    end
+    read_data = u_axi.read_data;
+    response = u_axi.response;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    axi_access(1'b0, address, 32'd0, 4'd0, data, response);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    logic [31:0] unused;
+    axi_access(1'b1, address, data, strobe, unused, response);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [1:0] resp,
+                             input string what, input logic [31:0] care = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== resp) begin
+      fail($sformatf("%s: read of %h answered %b, expected %b", what, address, response, resp));
+    end else if (((data ^ expected) & care) != 0) begin
+      fail($sformatf("%s: read of %h gave %h, expected %h (bits %h)", what, address, data, expected, care));
+    end
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] resp, input string what);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response !== resp) begin
+      fail($sformatf("%s: write of %h answered %b, expected %b", what, address, response, resp));
+    end
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    axi_read(address, value, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("counter %h read answered %b while the core is ready", address, response));
+    end
+  endtask
+
+  task automatic write_hot_mask(input int index, input logic [31:0] value);
+    expect_write(REG_HOT_MASK0 + 12'(4 * index), value, 4'hF, RESP_OKAY, "hot mask");
+    set_hot_register(index, value);
+  endtask
+
+  // Counters are cleared at a quiet point, so the bench's own counts line up with them.
+  task automatic clear_counters();
+    for (logic [11:0] address = REG_CNT_LOOKUPS; address <= REG_CNT_UNCORRECTABLE; address += 4) begin
+      expect_write(address, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, "counter clear");
+    end
+    accepted_since_clear = 0;
+    fetches_since_clear = 0;
+  endtask
+
+  task automatic check_counters(input string where);
+    logic [31:0] lookups;
+    logic [31:0] hits;
+    logic [31:0] partial;
+    logic [31:0] misses;
+    logic [31:0] fetches;
+    read_counter(REG_CNT_LOOKUPS, lookups);
+    read_counter(REG_CNT_HITS, hits);
+    read_counter(REG_CNT_PARTIAL, partial);
+    read_counter(REG_CNT_MISSES, misses);
+    read_counter(REG_CNT_FETCHES, fetches);
+    if (lookups != 32'(accepted_since_clear)) begin
+      fail($sformatf("%s: CNT_LOOKUPS %0d, bench accepted %0d", where, lookups, accepted_since_clear));
+    end
+    if (fetches != 32'(fetches_since_clear)) begin
+      fail($sformatf("%s: CNT_FETCHES %0d, bench saw %0d requests", where, fetches, fetches_since_clear));
+    end
+    if (hits + partial + misses != lookups) begin
+      fail($sformatf("%s: hits %0d + partial %0d + misses %0d differ from lookups %0d", where, hits, partial,
+                     misses, lookups));
+    end
+    $display("%s: lookups %0d hits %0d partial %0d misses %0d fetches %0d", where, lookups, hits, partial,
+             misses, fetches);
+  endtask
+
+  // ENABLE ACCOUNTING
+  // Between two quiet points every answered sector costs two data reads and one check read in
+  // its own slice, and every filled sector two data writes and one check write.
+  longint base_reads [3][9] = '{default: '{default: 0}};
+  longint base_writes [3][9] = '{default: '{default: 0}};
+  longint base_answered [SLICES] = '{default: 0};
+  longint base_filled [SLICES] = '{default: 0};
+  longint base_accepted [SLICES] = '{default: 0};
+
+  function automatic void enable_checkpoint();
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int slice = 0; slice <= SLICES; slice++) begin
+        base_reads[kind][slice] = jec_macro_counts_pkg::slice_reads[kind][slice];
+        base_writes[kind][slice] = jec_macro_counts_pkg::slice_writes[kind][slice];
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      base_answered[slice] = answered_sectors[slice];
+      base_filled[slice] = filled_sectors[slice];
+      base_accepted[slice] = u_driver.accepted_per_slice[slice];
+    end
+  endfunction
+
+  function automatic longint delta_reads(input int kind, input int slice);
+    return jec_macro_counts_pkg::slice_reads[kind][slice] - base_reads[kind][slice];
+  endfunction
+
+  function automatic longint delta_writes(input int kind, input int slice);
+    return jec_macro_counts_pkg::slice_writes[kind][slice] - base_writes[kind][slice];
+  endfunction
+
+  function automatic void check_enables(input string where);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      longint answered;
+      longint filled_count;
+      longint accepted;
+      answered = answered_sectors[slice] - base_answered[slice];
+      filled_count = filled_sectors[slice] - base_filled[slice];
+      accepted = u_driver.accepted_per_slice[slice] - base_accepted[slice];
+      if (delta_reads(jec_macro_counts_pkg::KIND_DATA, slice) != 2 * answered ||
+          delta_reads(jec_macro_counts_pkg::KIND_CHECK, slice) != answered) begin
+        fail($sformatf("%s: slice %0d read %0d data and %0d check words for %0d answered sectors", where, slice,
+                       delta_reads(jec_macro_counts_pkg::KIND_DATA, slice),
+                       delta_reads(jec_macro_counts_pkg::KIND_CHECK, slice), answered));
+      end
+      if (delta_writes(jec_macro_counts_pkg::KIND_DATA, slice) != 2 * filled_count ||
+          delta_writes(jec_macro_counts_pkg::KIND_CHECK, slice) != filled_count) begin
+        fail($sformatf("%s: slice %0d wrote %0d data and %0d check words for %0d filled sectors", where, slice,
+                       delta_writes(jec_macro_counts_pkg::KIND_DATA, slice),
+                       delta_writes(jec_macro_counts_pkg::KIND_CHECK, slice), filled_count));
+      end
+      if (delta_reads(jec_macro_counts_pkg::KIND_TAG, slice) < 4 * accepted) begin
+        fail($sformatf("%s: slice %0d read %0d tag words for %0d lookups", where, slice,
+                       delta_reads(jec_macro_counts_pkg::KIND_TAG, slice), accepted));
+      end
+      if (delta_reads(jec_macro_counts_pkg::KIND_TAG, slice) % 4 != 0) begin
+        fail($sformatf("%s: slice %0d read %0d tag words, not four per lookup", where, slice,
+                       delta_reads(jec_macro_counts_pkg::KIND_TAG, slice)));
+      end
+    end
+  endfunction
+
+  // KEY SETS
+  logic [31:0] working [$];
+  int fresh_index = 0;
+
+  function automatic logic [3:0] random_mask();
+    return 4'(random_below(16));
+  endfunction
+
+  function automatic logic [3:0] effective(input logic [3:0] mask);
+    return (mask == 4'b0000) ? 4'b1111 : mask;
+  endfunction
+
+  // One row in each of the first sets_per_slice sets of every slice: never evicted.
+  task automatic build_working_set(input int sets_per_slice, input int salt, input int first_slice = 0,
+                                   input int slice_count = SLICES);
+    working.delete();
+    for (int set = 0; set < sets_per_slice; set++) begin
+      for (int slice = first_slice; slice < first_slice + slice_count; slice++) begin
+        working.push_back(make_key(int'(random_below(TABLES)), slice, set, set, salt));
+      end
+    end
+  endtask
+
+  task automatic warm(input logic [3:0] mask, input string where);
+    foreach (working[index]) begin
+      lookup(working[index], mask);
+    end
+    drain(where);
+  endtask
+
+  // Offer count lookups from the working set, one a cycle while the port takes them.
+  task automatic stream(input int count, input bit uncontended, input logic [3:0] mask);
+    for (int index = 0; index < count; index++) begin
+      while (u_driver.queue.size() >= 2) begin
+        @(posedge clk);
+      end
+      lookup(working[random_below(32'(working.size()))], mask, uncontended);
+    end
+  endtask
+
+  // START AND END OF A RUN
+  task automatic start_run();
+    int unsigned seed;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    seed_random(seed);
+    jec_macro_counts_pkg::clear_counts();
+    rst_request = 1'b0;
+    aresetn_request = 1'b0;
+    cycles(12);
+    wait_axi_phase();
+    rst_request = 1'b1;
+    aresetn_request = 1'b1;
+    wait_core_ready("first reset");
+    cycles(2);
+    check_sweep_writes("first reset");
+    quiet_point();
+    enable_checkpoint();
+  endtask
+
+  // A sweep writes all four tag words of every set of every slice once, and nothing else.
+  function automatic void check_sweep_writes(input string where);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (jec_macro_counts_pkg::slice_writes[jec_macro_counts_pkg::KIND_TAG][slice] != 256) begin
+        fail($sformatf("%s: slice %0d sweep wrote %0d tag words, expected 256", where, slice,
+                       jec_macro_counts_pkg::slice_writes[jec_macro_counts_pkg::KIND_TAG][slice]));
+      end
+    end
+    if (jec_macro_counts_pkg::enables(jec_macro_counts_pkg::KIND_DATA) != 0 ||
+        jec_macro_counts_pkg::enables(jec_macro_counts_pkg::KIND_CHECK) != 0) begin
+      fail($sformatf("%s: data or check macros enabled by reset and sweep", where));
+    end
+    if (jec_macro_counts_pkg::slice_reads[jec_macro_counts_pkg::KIND_TAG][SLICES] +
+        jec_macro_counts_pkg::slice_writes[jec_macro_counts_pkg::KIND_TAG][SLICES] != 0) begin
+      fail("macros found outside the slices");
+    end
+  endfunction
+
+  task automatic end_run(input string name);
+    drain({name, " end"});
+    check_enables({name, " end"});
+    expect_read(REG_STATUS, 32'h0000_0001, RESP_OKAY, "status at end", 32'h0000_FF09);
+    check_counters(name);
+    $display("run %s: accepted %0d answered %0d fetches %0d fills %0d edges %0d", name, accepted_total,
+             answered_total, fetches_total, fills_total, now_edge);
+    $display("FIGURE cycles %0d", now_edge);
+    if (outstanding_count != 0) begin
+      fail("lookups left unanswered");
+    end
+    if (errors != 0) begin
+      $display("BENCH FAIL %s: %0d errors", name, errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  function automatic real percent(input longint part, input longint whole);
+    return (whole == 0) ? 0.0 : 100.0 * real'(part) / real'(whole);
+  endfunction
+
+  // RUN: WORKLOAD
+  task automatic test_workload();
+    logic [31:0] recent [$];
+    logic [31:0] lookups;
+    logic [31:0] partial;
+    logic [31:0] misses;
+    longint start_reads [3];
+    longint start_writes [3];
+    longint start_accepted;
+    real start_ns;
+    real end_ns;
+    int window;
+
+    window = 3000;
+    watchdog_cycles = 14000;
+    build_working_set(SETS, 0);
+    warm(4'b1111, "workload warm-up");
+    clear_counters();
+    enable_checkpoint();
+    u_noc.latency_min = 20;
+    u_noc.latency_max = 60;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      start_reads[kind] = jec_macro_counts_pkg::reads[kind];
+      start_writes[kind] = jec_macro_counts_pkg::writes[kind];
+    end
+    start_accepted = u_driver.accepted_count;
+    start_ns = $realtime;
+    u_driver.clear_measurement();
+    u_driver.measuring = 1'b1;
+    fresh_index = 0;
+    for (int cycle = 0; cycle < window; cycle++) begin
+      int choice;
+      @(posedge clk);
+      while (u_driver.queue.size() < 2) begin
+        choice = int'(random_below(1000));
+        if (choice < 95) begin
+          logic [31:0] key;
+          key = make_key(int'(random_below(TABLES)), int'(random_below(SLICES)), int'(random_below(SETS)),
+                         fresh_index, 1 + fresh_index / 2048);
+          fresh_index++;
+          recent.push_back(key);
+          if (recent.size() > 4) begin
+            void'(recent.pop_front());
+          end
+          lookup(key, 4'b1111);
+        end else if (choice < 110 && recent.size() > 0) begin
+          lookup(recent[random_below(32'(recent.size()))], 4'b1111);
+        end else begin
+          lookup(working[random_below(32'(working.size()))], 4'b1111);
+        end
+      end
+    end
+    u_driver.measuring = 1'b0;
+    end_ns = $realtime;
+    u_driver.queue.delete();
+    drain("workload");
+
+    read_counter(REG_CNT_LOOKUPS, lookups);
+    read_counter(REG_CNT_PARTIAL, partial);
+    read_counter(REG_CNT_MISSES, misses);
+    $display("FIGURE lookup_rate_pct %0.2f", percent(u_driver.accepted_cycles, u_driver.offered_cycles));
+    $display("FIGURE miss_pct %0.2f", percent(longint'(partial) + longint'(misses), longint'(lookups)));
+    $display("FIGURE workload_start_ns %0.3f", start_ns);
+    $display("FIGURE workload_end_ns %0.3f", end_ns);
+    begin
+      longint accepted;
+      accepted = u_driver.accepted_count - start_accepted;
+      $display("FIGURE tag_enables_per_lookup %0.3f",
+               real'(jec_macro_counts_pkg::reads[0] - start_reads[0] + jec_macro_counts_pkg::writes[0] -
+                     start_writes[0]) / real'(accepted));
+      $display("FIGURE data_enables_per_lookup %0.3f",
+               real'(jec_macro_counts_pkg::reads[1] - start_reads[1] + jec_macro_counts_pkg::writes[1] -
+                     start_writes[1]) / real'(accepted));
+      $display("FIGURE check_enables_per_lookup %0.3f",
+               real'(jec_macro_counts_pkg::reads[2] - start_reads[2] + jec_macro_counts_pkg::writes[2] -
+                     start_writes[2]) / real'(accepted));
+      $display("FIGURE tag_reads_per_lookup %0.3f",
+               real'(jec_macro_counts_pkg::reads[0] - start_reads[0]) / real'(accepted));
+      $display("FIGURE data_reads_per_lookup %0.3f",
+               real'(jec_macro_counts_pkg::reads[1] - start_reads[1]) / real'(accepted));
+    end
+    if (percent(u_driver.accepted_cycles, u_driver.offered_cycles) < 95.0) begin
+      $display("note: lookup rate below the specification's 95 percent");
+    end
+  endtask
+
+  // RUN: HITS
+  task automatic test_hits();
+    watchdog_cycles = 16000;
+    strict = 1'b1;
+    build_working_set(16, 0);
+    warm(4'b1111, "hits warm-up");
+    enable_checkpoint();
+
+    section("isolated hits to idle slices");
+    for (int count = 0; count < 48; count++) begin
+      logic [31:0] key;
+      logic [3:0] mask;
+      int slice;
+      longint before_reads [3][9];
+      longint before_writes [3][9];
+      key = working[random_below(32'(working.size()))];
+      mask = random_mask();
+      slice = slice_of(key);
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int index = 0; index <= SLICES; index++) begin
+          before_reads[kind][index] = jec_macro_counts_pkg::slice_reads[kind][index];
+          before_writes[kind][index] = jec_macro_counts_pkg::slice_writes[kind][index];
+        end
+      end
+      lookup(key, mask, 1'b1);
+      drain("isolated hit");
+      cycles(int'(random_below(20)));
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int index = 0; index <= SLICES; index++) begin
+          longint expected;
+          expected = 0;
+          if (index == slice) begin
+            expected = (kind == 0) ? 4 : (kind == 1) ? 2 * $countones(effective(mask)) : $countones(effective(mask));
+          end
+          if (jec_macro_counts_pkg::slice_reads[kind][index] - before_reads[kind][index] != expected ||
+              jec_macro_counts_pkg::slice_writes[kind][index] != before_writes[kind][index]) begin
+            fail($sformatf("hit of key %h mask %b in slice %0d: macro kind %0d of slice %0d read %0d written %0d, expected %0d reads",
+                           key, mask, slice, kind, index,
+                           jec_macro_counts_pkg::slice_reads[kind][index] - before_reads[kind][index],
+                           jec_macro_counts_pkg::slice_writes[kind][index] - before_writes[kind][index], expected));
+          end
+        end
+      end
+    end
+
+    section("hit streams");
+    check_full_rate("hit stream", 1200, 0, SLICES);
+    check_full_rate("west half stream", 500, 0, SLICES / 2);
+    check_full_rate("east half stream", 500, SLICES / 2, SLICES / 2);
+    check_full_rate("one slice stream", 300, 5, 1);
+    $display("FIGURE hit_latency_cycles %0d", max_uncontended_latency);
+    $display("uncontended hits measured: %0d", uncontended_count);
+  endtask
+
+  // A stream of hits with rsp_ready high must be accepted every cycle.
+  task automatic check_full_rate(input string where, input int count, input int first_slice, input int slice_count);
+    logic [31:0] pool [$];
+    foreach (working[index]) begin
+      int slice;
+      slice = slice_of(working[index]);
+      if (slice >= first_slice && slice < first_slice + slice_count) begin
+        pool.push_back(working[index]);
+      end
+    end
+    u_driver.clear_measurement();
+    u_driver.measuring = 1'b1;
+    for (int index = 0; index < count; index++) begin
+      lookup(pool[random_below(32'(pool.size()))], (index % 3 == 0) ? 4'b0000 : random_mask(), 1'b1);
+    end
+    wait_driver_idle(where);
+    u_driver.measuring = 1'b0;
+    if (u_driver.refused_cycles != 0) begin
+      fail($sformatf("%s: %0d of %0d offered cycles refused", where, u_driver.refused_cycles,
+                     u_driver.offered_cycles));
+    end
+    $display("%s: accepted %0d of %0d offered cycles", where, u_driver.accepted_cycles, u_driver.offered_cycles);
+    drain(where);
+  endtask
+
+  // RUN: SPARSE
+  task automatic test_sparse();
+    real start_ns;
+    real end_ns;
+    longint start_enables [3];
+    longint start_accepted;
+    int misses_offered;
+
+    watchdog_cycles = 9000;
+    strict = 1'b1;
+    build_working_set(16, 0);
+    warm(4'b1111, "sparse warm-up");
+    misses_offered = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      start_enables[kind] = jec_macro_counts_pkg::enables(kind);
+    end
+    start_accepted = u_driver.accepted_count;
+    start_ns = $realtime;
+    for (int count = 0; count < 800; count++) begin
+      logic [31:0] key;
+      logic [3:0] mask;
+      mask = 4'b0001 << random_below(4);
+      if (random_percent(5)) begin
+        key = make_key(int'(random_below(TABLES)), int'(random_below(SLICES)), 32 + misses_offered % 32,
+                       misses_offered, 7);
+        misses_offered++;
+        lookup(key, mask, 1'b0);
+      end else begin
+        lookup(working[random_below(32'(working.size()))], mask, 1'b1);
+      end
+      cycles(4);
+    end
+    end_ns = $realtime;
+    drain("sparse");
+    $display("FIGURE sparse_start_ns %0.3f", start_ns);
+    $display("FIGURE sparse_end_ns %0.3f", end_ns);
+    $display("FIGURE hit_latency_cycles %0d", max_uncontended_latency);
+    for (int kind = 0; kind < 3; kind++) begin
+      string name;
+      name = (kind == 0) ? "tag" : ((kind == 1) ? "data" : "check");
+      $display("FIGURE sparse_%s_enables_per_lookup %0.3f", name,
+               real'(jec_macro_counts_pkg::enables(kind) - start_enables[kind]) /
+               real'(u_driver.accepted_count - start_accepted));
+    end
+  endtask
+
+  // RUN: IDLE
+  task automatic test_idle();
+    real start_ns;
+    real end_ns;
+    longint start_enables;
+    longint start_taken;
+    longint start_fetches;
+
+    watchdog_cycles = 9000;
+    strict = 1'b1;
+    build_working_set(8, 0);
+    warm(4'b1111, "idle warm-up");
+    stream(200, 1'b1, 4'b1111);
+    drain("idle traffic");
+    cycles(16);
+    start_enables = jec_macro_counts_pkg::enables(0) + jec_macro_counts_pkg::enables(1) +
+                    jec_macro_counts_pkg::enables(2);
+    start_taken = u_monitor.taken;
+    start_fetches = fetches_total;
+    start_ns = $realtime;
+    for (int cycle = 0; cycle < 1500; cycle++) begin
+      @(posedge clk);
+      if (lkp_ready !== 1'b1) begin
+        fail("lkp_ready low while idle");
+      end
+    end
+    end_ns = $realtime;
+    if (jec_macro_counts_pkg::enables(0) + jec_macro_counts_pkg::enables(1) + jec_macro_counts_pkg::enables(2) !=
+        start_enables) begin
+      fail("macros enabled while idle");
+    end
+    if (u_monitor.taken != start_taken || fetches_total != start_fetches) begin
+      fail("responses or fetches while idle");
+    end
+    $display("FIGURE idle_start_ns %0.3f", start_ns);
+    $display("FIGURE idle_end_ns %0.3f", end_ns);
+    stream(100, 1'b1, 4'b0011);
+    drain("after idle");
+    $display("FIGURE hit_latency_cycles %0d", max_uncontended_latency);
+  endtask
+
+  // RUN: PARTIAL
+  // Strict rows first: exact fetch masks with hot masks, partial hits, overlapping misses.
+  task automatic expect_fetch_mask(input logic [31:0] key, input logic [3:0] mask, input logic [3:0] expected,
+                                   input string where);
+    longint mark;
+    mark = now_edge;
+    lookup(key, mask);
+    if (expected != 0) begin
+      wait_fetch(key, mark);
+      if (u_noc.fetch_edge.exists(key) && u_noc.fetch_log[u_noc.fetch_log.size() - 1] == key &&
+          fetch_mask_of_last() != expected) begin
+        fail($sformatf("%s: key %h mask %b fetched %b, expected %b", where, key, mask, fetch_mask_of_last(),
+                       expected));
+      end
+    end
+    drain(where);
+    if (expected == 0 && u_noc.fetch_edge.exists(key) && u_noc.fetch_edge[key] > mark) begin
+      fail($sformatf("%s: key %h mask %b fetched, expected a full hit", where, key, mask));
+    end
+  endtask
+
+  logic [3:0] last_fetch_mask = '0;
+  always @(negedge clk) begin
+    if (rst_n && frq_valid === 1'b1) begin
+      last_fetch_mask = frq_mask;
+    end
+  end
+
+  function automatic logic [3:0] fetch_mask_of_last();
+    return last_fetch_mask;
+  endfunction
+
+  task automatic test_partial();
+    logic [31:0] key;
+    logic [31:0] rows [$];
+    longint mark;
+    watchdog_cycles = 40000;
+    strict = 1'b1;
+
+    section("hot masks and partial hits");
+    write_hot_mask(0, 32'h0000_0080);
+    write_hot_mask(1, 32'h0000_0006);
+    quiet_point();
+    key = make_key(1, 3, 5, 1, 0);
+    expect_fetch_mask(key, 4'b0001, 4'b1001, "hot miss");
+    expect_fetch_mask(key, 4'b1000, 4'b0000, "hot sector hit");
+    expect_fetch_mask(key, 4'b0011, 4'b0010, "partial hit");
+    expect_fetch_mask(key, 4'b1111, 4'b0100, "partial hit rest");
+    expect_fetch_mask(key, 4'b0000, 4'b0000, "full hit");
+    key = make_key(8, 6, 9, 2, 0);
+    expect_fetch_mask(key, 4'b0100, 4'b0110, "hot miss table 8");
+    expect_fetch_mask(key, 4'b0001, 4'b0001, "partial with hot sectors valid");
+    key = make_key(2, 0, 1, 3, 0);
+    expect_fetch_mask(key, 4'b0000, 4'b1111, "mask zero miss");
+
+    // Lookups to one row back to back: one fetch per sector, the rest share it.
+    section("overlapping misses, same row");
+    for (int row = 0; row < 24; row++) begin
+      key = make_key(int'(random_below(TABLES)), row % SLICES, 10 + row, 100 + row, 0);
+      u_noc.latency_min = 30;
+      u_noc.latency_max = 30;
+      lookup(key, 4'b0001);
+      lookup(key, 4'b0001);
+      lookup(key, 4'b0011);
+      lookup(key, 4'b0110);
+      lookup(key, 4'b1000);
+      lookup(key, 4'b0001);
+    end
+    drain("overlapping misses");
+    clear_hot_masks();
+    for (int index = 0; index < 8; index++) begin
+      write_hot_mask(index, 32'd0);
+    end
+    quiet_point();
+
+    section("random overlap on a small row set");
+    rows.delete();
+    for (int row = 0; row < 64; row++) begin
+      rows.push_back(make_key(int'(random_below(TABLES)), row % SLICES, 40 + (row / SLICES) % 4, 200 + row, 0));
+    end
+    u_noc.latency_min = 8;
+    u_noc.latency_max = 90;
+    for (int count = 0; count < 700; count++) begin
+      if (random_percent(60)) begin
+        lookup(rows[random_below(32'(rows.size()))], random_mask());
+      end
+      @(posedge clk);
+    end
+    drain("random overlap");
+
+    // A new lookup to a row whose waiters are just being answered, at every offset.
+    section("unpin race");
+    u_noc.latency_min = 20;
+    u_noc.latency_max = 20;
+    for (int offset = 0; offset < 12; offset++) begin
+      longint mark;
+      key = make_key(int'(random_below(TABLES)), offset % SLICES, 50 + offset / SLICES, 300 + offset, 0);
+      mark = now_edge;
+      lookup(key, 4'b0001);
+      lookup(key, 4'b0001);
+      lookup(key, 4'b0001);
+      wait_fill(key, mark);
+      cycles(offset);
+      lookup(key, 4'b0011);
+      lookup(key, 4'b0001);
+      drain("unpin race");
+    end
+
+    section("d2: lookups around their row's fill");
+    for (int offset = 0; offset < 8; offset++) begin
+      longint mark;
+      key = make_key(int'(random_below(TABLES)), (offset + 3) % SLICES, 60 + offset / SLICES, 400 + offset, 0);
+      mark = now_edge;
+      u_noc.hold_returns = 1'b1;
+      lookup(key, 4'b0001);
+      wait_fetch(key, mark);
+      cycles(25);
+      for (int count = 0; count < 24; count++) begin
+        lookup(key, (count % 4 == 3) ? 4'b0011 : 4'b0001);
+      end
+      cycles(offset);
+      u_noc.hold_returns = 1'b0;
+      drain("lookup ahead of its fill");
+    end
+
+    // Four rows hold sector 0 of one set; a fifth row claims a victim; the four are then asked
+    // for sectors 0 and 1 while the fifth is in flight.
+    section("d1: partial hit on the old row of a claimed way");
+    strict = 1'b0;
+    for (int trial = 0; trial < 6; trial++) begin
+      logic [31:0] old_rows [4];
+      logic [31:0] newcomer;
+      int slice;
+      int set;
+      slice = trial;
+      set = 20 + trial;
+      for (int way = 0; way < 4; way++) begin
+        old_rows[way] = make_key(int'(random_below(TABLES)), slice, set, 500 + 8 * trial + way, 0);
+        lookup(old_rows[way], 4'b0001);
+        drain("claimed way set-up");
+      end
+      newcomer = make_key(int'(random_below(TABLES)), slice, set, 600 + trial, 0);
+      u_noc.latency_min = 70;
+      u_noc.latency_max = 70;
+      lookup(newcomer, 4'b0001);
+      cycles(trial % 4);
+      for (int way = 0; way < 4; way++) begin
+        lookup(old_rows[way], 4'b0011);
+      end
+      u_noc.latency_min = 20;
+      u_noc.latency_max = 90;
+      drain("claimed way");
+      u_noc.latency_min = 12;
+      u_noc.latency_max = 40;
+      lookup(newcomer, 4'b0011);
+      for (int way = 0; way < 4; way++) begin
+        lookup(old_rows[way], 4'b0011);
+      end
+      drain("claimed way check");
+    end
+
+    // Three rows hold three ways of a set with their fills withheld; X misses into the fourth.
+    section("ce-1: partial hit behind its row's fill");
+    for (int offset = 0; offset <= 12; offset++) begin
+      logic [31:0] pins [3];
+      logic [31:0] row_x;
+      logic [31:0] row_y;
+      int slice;
+      int set;
+      slice = offset % SLICES;
+      set = (offset < 6) ? 34 + offset : ((offset < 12) ? 38 + offset : 53);
+      u_noc.latency_min = 25;
+      u_noc.latency_max = 25;
+      for (int way = 0; way < 3; way++) begin
+        pins[way] = make_key(int'(random_below(TABLES)), slice, set, 1000 + 8 * offset + way, 11);
+        u_noc.withheld[pins[way]] = 1'b1;
+        lookup(pins[way], 4'b0001);
+      end
+      row_x = make_key(int'(random_below(TABLES)), slice, set, 1004 + 8 * offset, 11);
+      row_y = make_key(int'(random_below(TABLES)), slice, set, 1005 + 8 * offset, 11);
+      mark = now_edge;
+      lookup(row_x, 4'b0010);
+      wait_fetch(row_x, mark);
+      cycles(19 + offset);
+      lookup(row_x, 4'b0011);
+      lookup(row_y, 4'b0010);
+      cycles(30);
+      release_withheld();
+      drain("ce-1");
+    end
+
+    section("ce-2: report merged while its row gives up its way");
+    for (int offset = 0; offset <= 12; offset++) begin
+      logic [31:0] pins [3];
+      logic [31:0] row_x;
+      logic [31:0] row_y;
+      int slice;
+      int set;
+      int first_id;
+      slice = offset % SLICES;
+      set = (offset < 6) ? 54 + offset : ((offset < 8) ? 56 + offset : offset - 8);
+      u_noc.latency_min = 25;
+      u_noc.latency_max = 25;
+      for (int way = 0; way < 3; way++) begin
+        pins[way] = make_key(int'(random_below(TABLES)), slice, set, 1200 + 8 * offset + way, 11);
+        u_noc.withheld[pins[way]] = 1'b1;
+        lookup(pins[way], 4'b0001);
+      end
+      row_x = make_key(int'(random_below(TABLES)), slice, set, 1204 + 8 * offset, 11);
+      row_y = make_key(int'(random_below(TABLES)), slice, set, 1205 + 8 * offset, 11);
+      issue(row_x, 4'b0010, first_id);
+      lookup(row_x, 4'b0010);
+      while (busy[first_id]) begin
+        @(posedge clk);
+      end
+      cycles(offset);
+      lookup(row_y, 4'b0010);
+      cycles(30);
+      release_withheld();
+      drain("ce-2");
+    end
+    u_noc.latency_min = 12;
+    u_noc.latency_max = 40;
+  endtask
+
+  // RUN: BACKPRESSURE
+  task automatic test_backpressure();
+    logic [31:0] rows [$];
+    logic [31:0] starved;
+    longint mark;
+    int starved_id;
+    bit stream_done;
+    watchdog_cycles = 30000;
+
+    section("random stalls with fills contending");
+    for (int row = 0; row < 400; row++) begin
+      rows.push_back(make_key(int'(random_below(TABLES)), int'(random_below(SLICES)), int'(random_below(SETS)),
+                              row, 2));
+    end
+    u_noc.latency_min = 10;
+    u_noc.latency_max = 100;
+    u_noc.return_percent = 70;
+    u_monitor.ready_percent = 60;
+    for (int count = 0; count < 3500; count++) begin
+      if (u_driver.queue.size() < 2) begin
+        lookup(rows[random_below(32'(rows.size()))], random_mask());
+      end
+      if (count % 1000 == 500) begin
+        u_monitor.stall_until = now_edge + 150 + random_below(100);
+      end
+      @(posedge clk);
+    end
+    u_monitor.ready_percent = 100;
+    u_noc.return_percent = 100;
+    drain("backpressure");
+
+    // A stream of hits into one slice while that slice's fill waits: the miss must still be answered.
+    section("starvation guard");
+    build_working_set(24, 3, 6, 1);
+    warm(4'b1111, "starvation warm-up");
+    starved = make_key(9, 6, 40, 900, 3);
+    u_noc.latency_min = 30;
+    u_noc.latency_max = 30;
+    mark = now_edge;
+    lookup(starved, 4'b1111);
+    cycles(2);
+    starved_id = u_driver.last_id;
+    stream_done = 1'b0;
+    fork
+      begin
+        stream(700, 1'b0, 4'b1111);
+        stream_done = 1'b1;
+      end
+    join_none
+    wait_fill(starved, mark);
+    mark = now_edge;
+    while (busy[starved_id] && now_edge < mark + 300) begin
+      @(posedge clk);
+    end
+    if (busy[starved_id]) begin
+      fail($sformatf("miss of key %h still unanswered %0d cycles after its fill under a hit stream", starved,
+                     now_edge - mark));
+    end else begin
+      $display("starved miss answered %0d cycles after its fill", now_edge - mark);
+    end
+    while (!stream_done) begin
+      @(posedge clk);
+    end
+    drain("starvation");
+
+    section("ce-7: west bank filled back to back");
+    // With rsp_ready held low, hits into the west half must stop at the bank's nine entries.
+    build_working_set(8, 12, 0, SLICES / 2);
+    warm(4'b1111, "west warm-up");
+    u_monitor.stall_until = now_edge + 100000;
+    for (int count = 0; count < 16; count++) begin
+      lookup(working[random_below(32'(working.size()))], random_mask());
+    end
+    for (int cycle = 0; cycle < 60; cycle++) begin
+      @(posedge clk);
+      if (outstanding_count > 9) begin
+        fail($sformatf("%0d west hits taken with no response taken, more than the bank's 9 entries",
+                       outstanding_count));
+      end
+    end
+    u_monitor.stall_until = now_edge;
+    drain("west bank back to back");
+
+    section("ce-6: replay and new lookup race for the last bank entry");
+    for (int offset = 0; offset <= 12; offset++) begin
+      logic [31:0] missing;
+      missing = make_key(int'(random_below(TABLES)), offset % 4, 20 + offset, 1100 + offset, 12);
+      u_noc.latency_min = 10;
+      u_noc.latency_max = 10;
+      u_noc.withheld[missing] = 1'b1;
+      mark = now_edge;
+      lookup(missing, 4'b0001);
+      wait_fetch(missing, mark);
+      cycles(12);
+      u_monitor.stall_until = now_edge + 100000;
+      for (int count = 0; count < 12; count++) begin
+        lookup(working[random_below(32'(working.size()))], 4'b1111);
+      end
+      cycles(offset);
+      release_withheld();
+      for (int cycle = 0; cycle < 40; cycle++) begin
+        @(posedge clk);
+        if (outstanding_count > 10) begin
+          fail($sformatf("%0d west lookups outstanding with no response taken, more than 9 hits and one miss",
+                         outstanding_count));
+        end
+      end
+      u_monitor.stall_until = now_edge;
+      drain("replay race for the last bank entry");
+    end
+
+    section("two outstanding lookups under one id");
+    // The requester's rule broken: both must still be answered with that ID.
+    allow_duplicates = 1'b1;
+    u_noc.latency_min = 30;
+    u_noc.latency_max = 60;
+    for (int count = 0; count < 12; count++) begin
+      int id;
+      logic [31:0] first_key;
+      logic [31:0] second_key;
+      first_key = working[random_below(32'(working.size()))];
+      second_key = make_key(int'(random_below(TABLES)), int'(random_below(SLICES)), 50 + count, 950 + count, 3);
+      if (count % 2 == 0) begin
+        issue(second_key, 4'b0011, id);
+        u_driver.push_with_id(first_key, 4'b1100, id);
+      end else begin
+        issue(first_key, 4'b1111, id);
+        u_driver.push_with_id(second_key, 4'b0001, id);
+      end
+      drain("duplicate id");
+    end
+    allow_duplicates = 1'b0;
+  endtask
+
+  // RUN: TABLES
+  task automatic test_tables();
+    logic [31:0] crowd [8];
+    longint mark;
+    int order [$];
+    watchdog_cycles = 40000;
+
+    section("ce-3: more misses than fetch entries");
+    // 33 four-sector misses to 33 rows of slice 0 with every fill held back.
+    u_noc.latency_min = 20;
+    u_noc.latency_max = 20;
+    u_noc.hold_returns = 1'b1;
+    mark = u_driver.accepted_count;
+    u_driver.clear_measurement();
+    u_driver.measuring = 1'b1;
+    for (int row = 0; row < 33; row++) begin
+      lookup(make_key(int'(random_below(TABLES)), 0, row, row, 4), 4'b1111);
+    end
+    cycles(300);
+    u_driver.measuring = 1'b0;
+    if (u_driver.accepted_count - mark > 32) begin
+      fail($sformatf("%0d misses admitted with every fill held back, more than 32 fetch entries",
+                     u_driver.accepted_count - mark));
+    end
+    if (u_driver.refused_cycles == 0) begin
+      fail("33 misses with no fill back: lkp_ready never dropped");
+    end
+    u_noc.in_order = 1'b1;
+    u_noc.fill_gap = 3;
+    u_noc.hold_returns = 1'b0;
+    drain("fetch entries", 4000);
+
+    // 16 misses, then 17 lookups that merge into those pending rows and give their reservation back.
+    u_noc.hold_returns = 1'b1;
+    for (int row = 0; row < 16; row++) begin
+      lookup(make_key(row, 0, 40 + row, 40 + row, 4), 4'b0001);
+    end
+    cycles(60);
+    u_driver.clear_measurement();
+    u_driver.measuring = 1'b1;
+    for (int count = 0; count < 17; count++) begin
+      lookup(make_key(count % 16, 0, 40 + count % 16, 40 + count % 16, 4), 4'b0011);
+    end
+    wait_driver_idle("merging lookups");
+    u_driver.measuring = 1'b0;
+    // Single cycles of the starvation guard are allowed; a longer refusal means a reservation leak.
+    if (u_driver.longest_refusal > 1) begin
+      fail($sformatf("lookups merging into 16 pending rows refused for %0d cycles in a row",
+                     u_driver.longest_refusal));
+    end
+    u_noc.hold_returns = 1'b0;
+    drain("merging lookups", 4000);
+    u_noc.in_order = 1'b0;
+    u_noc.fill_gap = 0;
+
+    // Eighty lookups on eight pending rows, more than the 64 waiting slots.
+    section("waiting slots");
+    u_driver.clear_measurement();
+    u_driver.measuring = 1'b1;
+    for (int row = 0; row < 8; row++) begin
+      crowd[row] = make_key(int'(random_below(TABLES)), row, 3, 700 + row, 4);
+    end
+    for (int count = 0; count < 80; count++) begin
+      lookup(crowd[count % 8], random_mask());
+    end
+    wait_driver_idle("waiting slots");
+    u_driver.measuring = 1'b0;
+    if (u_driver.refused_cycles == 0) begin
+      fail("80 waiting lookups with no fill back: lkp_ready never dropped");
+    end
+    drain("waiting slots", 4000);
+
+    // Eight rows of one set: four claim the ways, the rest wait and take freed ways oldest first.
+    section("fully pinned set");
+    u_noc.latency_min = 150;
+    u_noc.latency_max = 150;
+    mark = u_noc.fetch_log.size();
+    for (int row = 0; row < 8; row++) begin
+      lookup(make_key(int'(random_below(TABLES)), 2, 7, 800 + row, 4), 4'b0001);
+      cycles(3);
+    end
+    lookup(make_key(0, 2, 7, 800, 4), 4'b0010);
+    u_noc.latency_min = 20;
+    u_noc.latency_max = 60;
+    drain("pinned set", 4000);
+    for (int index = int'(mark); index < u_noc.fetch_log.size(); index++) begin
+      order.push_back(int'(u_noc.fetch_log[index][18:8]));
+    end
+    for (int index = 1; index < order.size(); index++) begin
+      if (order[index] < order[index - 1] && order[index] >= 804) begin
+        fail($sformatf("fully pinned set: row %0d fetched before older waiter row %0d", order[index - 1],
+                       order[index]));
+      end
+    end
+
+    section("ce-4: the oldest waiter of a pinned set takes the freed way");
+    u_noc.in_order = 1'b1;
+    u_noc.latency_min = 30;
+    u_noc.latency_max = 30;
+    for (int trial = 0; trial < 10; trial++) begin
+      logic [31:0] pins [4];
+      logic [31:0] row_z;
+      logic [31:0] row_u;
+      int slice;
+      int set;
+      int offset;
+      int waiter_id;
+      int young_id;
+      slice = 4 + trial % 4;
+      set = 56 + trial / 4;
+      offset = (trial == 9) ? -20 : trial - 4;
+      for (int way = 0; way < 4; way++) begin
+        pins[way] = make_key(int'(random_below(TABLES)), slice, set, 1400 + 8 * trial + way, 4);
+        u_noc.withheld[pins[way]] = 1'b1;
+        lookup(pins[way], 4'b0001);
+      end
+      row_z = make_key(int'(random_below(TABLES)), slice, set, 1404 + 8 * trial, 4);
+      row_u = make_key(int'(random_below(TABLES)), slice, set, 1405 + 8 * trial, 4);
+      cycles(40);
+      issue(row_z, 4'b0001, waiter_id);
+      cycles(10);
+      if (offset < 0) begin
+        issue(row_u, 4'b0001, young_id);
+        cycles(-offset);
+        u_noc.withheld.delete(pins[0]);
+      end else begin
+        u_noc.withheld.delete(pins[0]);
+        cycles(offset);
+        issue(row_u, 4'b0001, young_id);
+      end
+      cycles(80);
+      release_withheld();
+      drain("ce-4");
+      if (!(u_noc.fetch_edge.exists(row_z) && u_noc.fetch_edge.exists(row_u) &&
+            u_noc.fetch_edge[row_z] < u_noc.fetch_edge[row_u])) begin
+        fail($sformatf("pinned set, offset %0d: younger row %h fetched before the waiting row %h", offset, row_u,
+                       row_z));
+      end
+      if (answer_edge[waiter_id] > answer_edge[young_id]) begin
+        fail($sformatf("pinned set, offset %0d: younger lookup answered before the waiting one", offset));
+      end
+    end
+
+    section("ce-5: two ways freed while two rows wait");
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [31:0] pins [4];
+      int slice;
+      int set;
+      slice = trial % 4;
+      set = 56 + trial / 4;
+      for (int way = 0; way < 4; way++) begin
+        pins[way] = make_key(int'(random_below(TABLES)), slice, set, 1600 + 8 * trial + way, 4);
+        u_noc.withheld[pins[way]] = 1'b1;
+        lookup(pins[way], 4'b0001);
+      end
+      cycles(40);
+      lookup(make_key(int'(random_below(TABLES)), slice, set, 1604 + 8 * trial, 4), 4'b0001);
+      lookup(make_key(int'(random_below(TABLES)), slice, set, 1605 + 8 * trial, 4), 4'b0011);
+      cycles(10);
+      u_noc.withheld.delete(pins[0]);
+      cycles(1);
+      u_noc.withheld.delete(pins[1]);
+      cycles(trial);
+      lookup(make_key(int'(random_below(TABLES)), slice, set, 1606 + 8 * trial, 4), 4'b0101);
+      cycles(80);
+      release_withheld();
+      drain("ce-5");
+    end
+    u_noc.in_order = 1'b0;
+
+    section("slow return under random load");
+    u_noc.latency_min = 200;
+    u_noc.latency_max = 400;
+    for (int count = 0; count < 400; count++) begin
+      if (random_percent(50)) begin
+        int row;
+        row = int'(random_below(48));
+        lookup(make_key(row, row % SLICES, row / 24, row, 5), random_mask());
+      end
+      @(posedge clk);
+    end
+    drain("slow random", 6000);
+    u_noc.latency_min = 12;
+    u_noc.latency_max = 40;
+  endtask
+
+  // RUN: AXI
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [31:0] key;
+    watchdog_cycles = 20000;
+    strict = 1'b1;
+
+    section("identity, control, status");
+    expect_read(REG_ID, ID_VALUE, RESP_OKAY, "ID");
+    expect_read(REG_CTRL, 32'd0, RESP_OKAY, "CTRL");
+    expect_read(REG_STATUS, 32'h0000_0001, RESP_OKAY, "STATUS idle", 32'h0000_FF09);
+    expect_write(REG_ID, 32'h1234_5678, 4'hF, RESP_OKAY, "ID write");
+    expect_read(REG_ID, ID_VALUE, RESP_OKAY, "ID after write");
+    expect_write(REG_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, "STATUS write");
+    expect_read(REG_STATUS, 32'h0000_0001, RESP_OKAY, "STATUS after write", 32'h0000_FF09);
+    expect_write(REG_CTRL, 32'h0000_0000, 4'hF, RESP_OKAY, "CTRL write of zero");
+    expect_write(REG_CTRL, 32'h0000_0003, 4'h0, RESP_OKAY, "CTRL write without strobes");
+    expect_read(REG_STATUS, 32'h0000_0001, RESP_OKAY, "STATUS after CTRL writes with no effect", 32'h0000_0009);
+
+    section("hot masks with byte strobes");
+    for (int index = 0; index < 8; index++) begin
+      expect_read(REG_HOT_MASK0 + 12'(4 * index), 32'd0, RESP_OKAY, "hot mask reset value");
+    end
+    for (int index = 0; index < 8; index++) begin
+      logic [31:0] pattern;
+      logic [31:0] expected;
+      pattern = random32();
+      expect_write(REG_HOT_MASK0 + 12'(4 * index), pattern, 4'hF, RESP_OKAY, "hot mask");
+      expect_write(REG_HOT_MASK0 + 12'(4 * index), ~pattern, 4'b0101, RESP_OKAY, "hot mask strobes");
+      expected = {pattern[31:24], ~pattern[23:16], pattern[15:8], ~pattern[7:0]};
+      expect_read(REG_HOT_MASK0 + 12'(4 * index), expected, RESP_OKAY, "hot mask with strobes");
+      expect_write(REG_HOT_MASK0 + 12'(4 * index), 32'hFFFF_FFFF, 4'b1010, RESP_OKAY, "hot mask strobes");
+      expected = {8'hFF, expected[23:16], 8'hFF, expected[7:0]};
+      expect_read(REG_HOT_MASK0 + 12'(4 * index), expected, RESP_OKAY, "hot mask with strobes");
+      expect_write(REG_HOT_MASK0 + 12'(4 * index), 32'd0, 4'hF, RESP_OKAY, "hot mask clear");
+    end
+
+    section("unmapped addresses");
+    check_unmapped(12'h00C);
+    check_unmapped(12'h030);
+    check_unmapped(12'h03C);
+    check_unmapped(12'h05C);
+    check_unmapped(12'h080);
+    check_unmapped(12'h400);
+    check_unmapped(12'hFFC);
+
+    section("hot masks shape fetches");
+    write_hot_mask(2, 32'hC000_0000);
+    quiet_point();
+    clear_counters();
+    key = make_key(23, 4, 12, 1, 6);
+    expect_fetch_mask(key, 4'b0001, 4'b1101, "hot table 23");
+    write_hot_mask(2, 32'h0);
+    quiet_point();
+    key = make_key(23, 4, 13, 2, 6);
+    expect_fetch_mask(key, 4'b0001, 4'b0001, "hot table 23 cleared");
+
+    section("counters against the bench");
+    expect_fetch_mask(key, 4'b0001, 4'b0000, "hit");
+    expect_fetch_mask(key, 4'b0011, 4'b0010, "partial");
+    expect_fetch_mask(make_key(3, 1, 1, 3, 6), 4'b0001, 4'b0001, "miss");
+    expect_read(REG_CNT_LOOKUPS, 32'd5, RESP_OKAY, "CNT_LOOKUPS");
+    expect_read(REG_CNT_HITS, 32'd1, RESP_OKAY, "CNT_HITS");
+    expect_read(REG_CNT_PARTIAL, 32'd1, RESP_OKAY, "CNT_PARTIAL");
+    expect_read(REG_CNT_MISSES, 32'd3, RESP_OKAY, "CNT_MISSES");
+    expect_read(REG_CNT_FETCHES, 32'd4, RESP_OKAY, "CNT_FETCHES");
+    expect_read(REG_CNT_CORRECTED, 32'd0, RESP_OKAY, "CNT_CORRECTED");
+    expect_read(REG_CNT_UNCORRECTABLE, 32'd0, RESP_OKAY, "CNT_UNCORRECTABLE");
+
+    section("clear on write, one counter at a time");
+    expect_write(REG_CNT_HITS, 32'h0, 4'hF, RESP_OKAY, "clear CNT_HITS");
+    expect_read(REG_CNT_HITS, 32'd0, RESP_OKAY, "CNT_HITS cleared");
+    expect_read(REG_CNT_LOOKUPS, 32'd5, RESP_OKAY, "CNT_LOOKUPS kept");
+    expect_write(REG_CNT_LOOKUPS, 32'h5A5A_5A5A, 4'h1, RESP_OKAY, "clear CNT_LOOKUPS");
+    expect_read(REG_CNT_LOOKUPS, 32'd0, RESP_OKAY, "CNT_LOOKUPS cleared");
+    clear_counters();
+
+    section("counters under traffic");
+    build_working_set(8, 6);
+    warm(4'b0011, "axi traffic warm-up");
+    stream(800, 1'b0, 4'b0011);
+    drain("axi traffic");
+    check_counters("counters after traffic");
+    expect_read(REG_CNT_HITS, 32'(800), RESP_OKAY, "CNT_HITS after hit stream");
+
+    section("counter clear under traffic");
+    // The clear acts at an edge within two core cycles of the write response; a lookup taken
+    // at that edge is not counted.
+    begin
+      bit stream_done;
+      longint seen;
+      int low;
+      int high;
+      stream_done = 1'b0;
+      u_driver.accept_log.delete();
+      u_driver.logging = 1'b1;
+      fork
+        begin
+          stream(500, 1'b0, 4'b0011);
+          stream_done = 1'b1;
+        end
+      join_none
+      cycles(200);
+      expect_write(REG_CNT_LOOKUPS, 32'd0, 4'hF, RESP_OKAY, "clear under traffic");
+      seen = u_axi.response_seen_edge;
+      while (!stream_done) begin
+        @(posedge clk);
+      end
+      drain("counter clear under traffic");
+      u_driver.logging = 1'b0;
+      low = 0;
+      high = 0;
+      foreach (u_driver.accept_log[index]) begin
+        if (u_driver.accept_log[index] > seen + 2) begin
+          low++;
+        end
+        if (u_driver.accept_log[index] > seen - 4) begin
+          high++;
+        end
+      end
+      axi_read(REG_CNT_LOOKUPS, value, response);
+      if (response !== RESP_OKAY || value < low || value > high) begin
+        fail($sformatf("CNT_LOOKUPS %0d after a clear under traffic, expected %0d to %0d", value, low, high));
+      end
+      accepted_since_clear = longint'(value);
+      expect_write(REG_CNT_HITS, 32'd0, 4'hF, RESP_OKAY, "clear hits");
+      expect_write(REG_CNT_PARTIAL, 32'd0, 4'hF, RESP_OKAY, "clear partial");
+      expect_write(REG_CNT_MISSES, 32'd0, 4'hF, RESP_OKAY, "clear misses");
+      expect_write(REG_CNT_LOOKUPS, 32'd0, 4'hF, RESP_OKAY, "clear lookups");
+      accepted_since_clear = 0;
+    end
+  endtask
+
+  task automatic check_unmapped(input logic [11:0] address);
+    expect_read(address, 32'd0, RESP_SLVERR, "unmapped read");
+    expect_write(address, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "unmapped write");
+    expect_read(address, 32'd0, RESP_SLVERR, "unmapped read after write");
+  endtask
+
+  // RUN: CORE RESET
+  task automatic random_traffic(input int count, input int percent, input int salt);
+    for (int cycle = 0; cycle < count; cycle++) begin
+      if (u_driver.queue.size() < 2 && random_percent(percent)) begin
+        lookup(make_key(int'(random_below(TABLES)), int'(random_below(SLICES)), int'(random_below(SETS)),
+                        int'(random_below(600)), salt), random_mask());
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Both edges of the pulse fall on rising aclk edges.
+  task automatic wait_axi_phase();
+    @(posedge clk);
+    while (aclk !== 1'b0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    wait_axi_phase();
+    rst_request = 1'b0;
+    cycles(length);
+    wait_axi_phase();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [1:0] response;
+    watchdog_cycles = 30000;
+
+    section("reset in mid-traffic");
+    u_noc.latency_min = 60;
+    u_noc.latency_max = 240;
+    write_hot_mask(1, 32'h1111_1111);
+    random_traffic(1200, 90, 1);
+    if (u_noc.pending.size() == 0) begin
+      fail("core reset case: no fetch in flight at the reset");
+    end
+    u_noc.credit_in_reset = 1'b1;
+    fork
+      core_reset_pulse(12);
+      begin
+        cycles(4);
+        expect_read(REG_ID, ID_VALUE, RESP_OKAY, "ID in core reset");
+        expect_read(REG_STATUS, 32'h0000_0000, RESP_OKAY, "STATUS in core reset", 32'h0000_0001);
+        expect_read(REG_CNT_LOOKUPS, 32'd0, RESP_SLVERR, "counter in core reset");
+      end
+    join
+    u_noc.credit_in_reset = 1'b0;
+    for (int count = 0; count < 8; count++) begin
+      lookup(make_key(int'(random_below(TABLES)), count, 1, 1, 1), 4'b1111);
+    end
+    // First aclk cycle after the release.
+    rst_request = 1'b1;
+    u_axi.vary_timing = 1'b0;
+    u_axi.request(1'b0, REG_CNT_LOOKUPS, 32'd0, 4'd0);
+    cycles(1);
+    while (!u_axi.idle()) begin
+      @(posedge clk);
+    end
+    u_axi.vary_timing = 1'b1;
+    if (u_axi.address_edge > release_edge + 2) begin
+      fail($sformatf("counter read offered at the release taken %0d cycles after it", u_axi.address_edge -
+                     release_edge));
+    end
+    if (u_axi.response !== RESP_SLVERR || u_axi.read_data !== 32'd0) begin
+      fail($sformatf("counter read in the first cycle after rst_n rose: response %b data %h", u_axi.response,
+                     u_axi.read_data));
+    end
+    expect_write(REG_CTRL, 32'h0000_0001, 4'hF, RESP_SLVERR, "CTRL write during the sweep");
+    axi_read(REG_STATUS, value, response);
+    if (response !== RESP_OKAY || value[1:0] != 2'b00 || value[15:8] != 8'h00) begin
+      fail($sformatf("STATUS %h while the slices are in reset or sweeping", value));
+    end
+    if (u_axi.complete_edge > release_edge + 12 && u_axi.complete_edge < release_edge + 60 && value[3] !== 1'b1) begin
+      fail($sformatf("STATUS %h without BUSY %0d cycles after rst_n rose", value, u_axi.complete_edge - release_edge));
+    end
+    expect_read(REG_HOT_MASK0 + 4, 32'h1111_1111, RESP_OKAY, "hot mask kept by rst_n");
+    wait_core_ready("after core reset");
+    if (u_noc.discarded == 0) begin
+      $display("note: no reply was discarded at the NoC port");
+    end
+    cycles(8);
+    expect_read(REG_STATUS, 32'h0000_0003, RESP_OKAY, "STATUS after core reset", 32'h0000_FF0F);
+    random_traffic(1500, 80, 1);
+    drain("after core reset");
+    check_counters("counters since core reset");
+
+    // The NoC port grants one request credit in the first cycle after the release, and no other.
+    section("credit in the first cycle after reset");
+    drain("before second reset");
+    u_noc.request_credits = 1;
+    u_noc.latency_min = 4;
+    u_noc.latency_max = 4;
+    core_reset_pulse(10);
+    rst_request = 1'b1;
+    for (int count = 0; count < 24; count++) begin
+      lookup(make_key(int'(random_below(TABLES)), count % SLICES, 2, 30 + count, 1), 4'b0001);
+    end
+    wait_core_ready("after second reset");
+    drain("one credit after reset", 6000);
+    if (u_noc.first_grant_edge != release_edge) begin
+      fail($sformatf("first request credit at edge %0d, release at %0d", u_noc.first_grant_edge, release_edge));
+    end
+    u_noc.request_credits = 8;
+
+    section("one-cycle reset");
+    random_traffic(300, 70, 1);
+    rst_request = 1'b0;
+    @(posedge clk);
+    rst_request = 1'b1;
+    cycles(4);
+    wait_core_ready("after a one-cycle reset");
+    expect_read(REG_STATUS, 32'h0000_0003, RESP_OKAY, "STATUS after a one-cycle reset", 32'h0000_FF0F);
+    enable_checkpoint();
+    random_traffic(800, 70, 1);
+  endtask
+
+  // RUN: AXI RESET
+  task automatic test_axi_reset();
+    watchdog_cycles = 20000;
+
+    for (int index = 0; index < 8; index++) begin
+      write_hot_mask(index, 32'h8421_8421 << index);
+    end
+    section("aresetn in mid-traffic");
+    fork
+      random_traffic(2500, 90, 2);
+      begin
+        cycles(800);
+        // A read in progress when aresetn falls is dropped without a response.
+        u_axi.abort_allowed = 1'b1;
+        u_axi.request(1'b0, REG_CNT_LOOKUPS, 32'd0, 4'd0);
+        while (!(u_axi.active && u_axi.address_done)) begin
+          @(posedge clk);
+        end
+        aresetn_request = 1'b0;
+        clear_hot_masks();
+        cycles(20);
+        if (u_axi.aborted != 1 || !u_axi.idle()) begin
+          fail($sformatf("read in progress at aresetn: %0d aborted", u_axi.aborted));
+        end
+        u_axi.abort_allowed = 1'b0;
+        wait_axi_phase();
+        // First aclk cycle after the release.
+        aresetn_request = 1'b1;
+        u_axi.vary_timing = 1'b0;
+        u_axi.request(1'b0, REG_ID, 32'd0, 4'd0);
+        cycles(1);
+        while (!u_axi.idle()) begin
+          @(posedge clk);
+        end
+        u_axi.vary_timing = 1'b1;
+        if (u_axi.response !== RESP_OKAY || u_axi.read_data !== ID_VALUE) begin
+          fail($sformatf("ID read in the first aclk cycle after aresetn rose: response %b data %h",
+                         u_axi.response, u_axi.read_data));
+        end
+        if (u_axi.address_edge > axi_release_edge + 2) begin
+          fail($sformatf("read offered at the release taken %0d cycles after it", u_axi.address_edge -
+                         axi_release_edge));
+        end
+        for (int index = 0; index < 8; index++) begin
+          expect_read(REG_HOT_MASK0 + 12'(4 * index), 32'd0, RESP_OKAY, "hot mask after aresetn");
+        end
+        expect_read(REG_CTRL, 32'd0, RESP_OKAY, "CTRL after aresetn");
+        expect_read(REG_STATUS, 32'h0000_0001, RESP_OKAY, "STATUS after aresetn", 32'h0000_0009);
+      end
+    join
+    drain("axi reset traffic");
+    quiet_point();
+    check_counters("counters across aresetn");
+    random_traffic(600, 80, 3);
+
+    section("both resets, aresetn released first");
+    wait_axi_phase();
+    rst_request = 1'b0;
+    aresetn_request = 1'b0;
+    clear_hot_masks();
+    cycles(10);
+    wait_axi_phase();
+    aresetn_request = 1'b1;
+    cycles(6);
+    expect_read(REG_ID, ID_VALUE, RESP_OKAY, "ID with the core in reset");
+    expect_read(REG_CTRL, 32'd0, RESP_SLVERR, "CTRL with the core in reset");
+    wait_axi_phase();
+    rst_request = 1'b1;
+    wait_core_ready("both resets, aresetn first");
+    enable_checkpoint();
+    write_hot_mask(3, 32'h2222_2222);
+    random_traffic(500, 80, 3);
+
+    section("both resets, rst_n released first");
+    drain("before both resets");
+    wait_axi_phase();
+    rst_request = 1'b0;
+    aresetn_request = 1'b0;
+    clear_hot_masks();
+    cycles(10);
+    wait_axi_phase();
+    rst_request = 1'b1;
+    cycles(30);
+    wait_axi_phase();
+    aresetn_request = 1'b1;
+    wait_core_ready("both resets, rst_n first");
+    enable_checkpoint();
+    expect_read(REG_HOT_MASK0 + 12, 32'd0, RESP_OKAY, "hot mask after both resets");
+    expect_read(REG_STATUS, 32'h0000_0003, RESP_OKAY, "STATUS after both resets", 32'h0000_FF0F);
+    random_traffic(500, 80, 3);
+  endtask
+
+  // RUN: ECC
+  task automatic ecc_case(input logic [31:0] key, input logic [3:0] mask, input int kind, input logic [127:0] bits,
+                          input bit expect_err, input string what);
+    int id;
+    int flips;
+    flips = jec_macro_counts_pkg::read_flips_done;
+    jec_macro_counts_pkg::arm_read_flip(kind, slice_of(key), "", bits);
+    lookup(key, mask);
+    while (u_driver.accepted_count == 0 || u_driver.offering || u_driver.queue.size() > 0) begin
+      @(posedge clk);
+    end
+    id = u_driver.last_id;
+    expect_flip(id, (kind == jec_macro_counts_pkg::KIND_DATA) ? bits : 128'd0, expect_err);
+    drain(what);
+    if (jec_macro_counts_pkg::read_flips_done != flips + 1) begin
+      fail($sformatf("%s: the injected error was not read", what));
+      jec_macro_counts_pkg::disarm_read_flips();
+    end
+  endtask
+
+  task automatic test_ecc();
+    logic [31:0] key;
+    int stored;
+    int corrected;
+    int uncorrectable;
+    watchdog_cycles = 12000;
+    strict = 1'b1;
+    build_working_set(4, 8);
+    warm(4'b1111, "ecc warm-up");
+    clear_counters();
+    corrected = 0;
+    uncorrectable = 0;
+
+    section("single-bit errors");
+    foreach (working[index]) begin
+      int bit_index;
+      key = working[index];
+      bit_index = int'(random_below(128));
+      ecc_case(key, 4'b0001 << (index % 4), jec_macro_counts_pkg::KIND_DATA, 128'd1 << bit_index, 1'b0,
+               "single data bit");
+      corrected++;
+    end
+    ecc_case(working[0], 4'b0001, jec_macro_counts_pkg::KIND_DATA, 128'd1, 1'b0, "data bit 0");
+    ecc_case(working[1], 4'b0010, jec_macro_counts_pkg::KIND_DATA, 128'd1 << 127, 1'b0, "data bit 127");
+    ecc_case(working[2], 4'b0100, jec_macro_counts_pkg::KIND_DATA, 128'd1 << 63, 1'b0, "data bit 63");
+    ecc_case(working[3], 4'b1000, jec_macro_counts_pkg::KIND_DATA, 128'd1 << 64, 1'b0, "data bit 64");
+    corrected += 4;
+    for (int index = 0; index < 8; index++) begin
+      ecc_case(working[index], 4'b0001 << (index % 4), jec_macro_counts_pkg::KIND_CHECK, 128'd1 << (4 * index),
+               1'b0, "single check bit");
+      corrected++;
+    end
+    ecc_case(working[4], 4'b1111, jec_macro_counts_pkg::KIND_DATA, (128'd1 << 3) | (128'd1 << 70), 1'b0,
+             "one bit in each of two words");
+    corrected += 2;
+
+    section("double-bit errors");
+    for (int index = 0; index < 6; index++) begin
+      int bit_index;
+      bit_index = 64 * (index % 2) + int'(random_below(63));
+      ecc_case(working[index + 8], 4'b0001 << (index % 4), jec_macro_counts_pkg::KIND_DATA,
+               128'd3 << bit_index, 1'b1, "double data bit");
+      uncorrectable++;
+    end
+    ecc_case(working[20], 4'b0010, jec_macro_counts_pkg::KIND_CHECK, 128'h3 << 8, 1'b1, "double check bit");
+    uncorrectable++;
+
+    section("the same rows read clean afterwards");
+    foreach (working[index]) begin
+      lookup(working[index], 4'b1111);
+    end
+    drain("clean reads after errors");
+    expect_read(REG_CNT_CORRECTED, 32'(corrected), RESP_OKAY, "CNT_CORRECTED");
+    expect_read(REG_CNT_UNCORRECTABLE, 32'(uncorrectable), RESP_OKAY, "CNT_UNCORRECTABLE");
+
+    // Every data word of set 1 in slice 2 gets bit 5 of each 64-bit half inverted.
+    section("stored single-bit errors");
+    key = working[SLICES + 2];
+    stored = jec_macro_counts_pkg::store_flips_done;
+    for (int way = 0; way < 4; way++) begin
+      jec_macro_counts_pkg::corrupt_stored_word(jec_macro_counts_pkg::KIND_DATA, 2, "", 64 * way + 1,
+                                                (128'd1 << 5) | (128'd1 << 69));
+      cycles(1);
+    end
+    cycles(2);
+    if (jec_macro_counts_pkg::store_flips_done != stored + 32) begin
+      fail($sformatf("%0d data words corrupted, expected 32", jec_macro_counts_pkg::store_flips_done - stored));
+    end
+    lookup(key, 4'b1111);
+    lookup(key, 4'b0101);
+    drain("stored errors");
+    expect_read(REG_CNT_CORRECTED, 32'(corrected + 8 * 2 + 4 * 2), RESP_OKAY, "CNT_CORRECTED after stored errors");
+    expect_read(REG_CNT_UNCORRECTABLE, 32'(uncorrectable), RESP_OKAY, "CNT_UNCORRECTABLE after stored errors");
+
+    section("stored uncorrectable error");
+    // Bits 10 and 11 of every data word of set 3 in slice 5: sector 2 reads two bad words, every time.
+    key = working[3 * SLICES + 5];
+    for (int way = 0; way < 4; way++) begin
+      jec_macro_counts_pkg::corrupt_stored_word(jec_macro_counts_pkg::KIND_DATA, 5, "", 64 * way + 3, 128'h3 << 10);
+      cycles(1);
+    end
+    for (int count = 0; count < 2; count++) begin
+      int id;
+      issue(key, 4'b0100, id);
+      expect_flip(id, 128'h3 << 10, 1'b1);
+      drain("stored uncorrectable error");
+    end
+    uncorrectable += 4;
+    expect_read(REG_CNT_UNCORRECTABLE, 32'(uncorrectable), RESP_OKAY, "CNT_UNCORRECTABLE after stored error");
+    maintenance(32'h1, "sweep after a stored error", 32'h2);
+    lookup(key, 4'b0100);
+    lookup(key, 4'b1111);
+    drain("row refetched after the sweep");
+    expect_read(REG_CNT_UNCORRECTABLE, 32'(uncorrectable), RESP_OKAY, "CNT_UNCORRECTABLE after the sweep");
+  endtask
+
+  // RUN: BIST AND SWEEP
+  task automatic maintenance(input logic [31:0] command, input string what, input logic [31:0] done_bit,
+                             input logic [7:0] expected_fail = 8'h00);
+    logic [31:0] status;
+    logic [1:0] response;
+    longint written;
+    int polls;
+    expect_write(REG_CTRL, command, 4'hF, RESP_OKAY, what);
+    written = now_edge;
+    sweep_seen_low = 1'b0;
+    sweep_watch_from = now_edge + 4;
+    sweep_watch = 1'b1;
+    cycles(8);
+    if (lkp_ready !== 1'b0) begin
+      fail($sformatf("%s: lkp_ready still high 8 cycles after the start", what));
+    end
+    expect_read(REG_CNT_LOOKUPS, 32'd0, RESP_SLVERR, {what, ": counter while busy"});
+    axi_read(REG_STATUS, status, response);
+    if (response !== RESP_OKAY || status[3] !== 1'b1 || status[0] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %h while busy", what, status));
+    end
+    polls = 0;
+    do begin
+      cycles(40);
+      axi_read(REG_STATUS, status, response);
+      polls++;
+    end while (status[3] && response === RESP_OKAY && polls < 400);
+    if (status[3]) begin
+      fail($sformatf("%s: still busy", what));
+    end
+    if ((status & done_bit) == 0 || status[0] !== 1'b1) begin
+      fail($sformatf("%s: STATUS %h at the end", what, status));
+    end
+    if (status[15:8] != expected_fail) begin
+      fail($sformatf("%s: BIST_FAIL %b, expected %b", what, status[15:8], expected_fail));
+    end
+    wait_core_ready(what);
+    cycles(2);
+    if (sweep_watch) begin
+      fail($sformatf("%s: lkp_ready never dropped", what));
+      sweep_watch = 1'b0;
+    end
+    $display("%s done %0d cycles after the start", what, now_edge - written);
+  endtask
+
+  task automatic test_bist();
+    watchdog_cycles = 30000;
+    strict = 1'b1;
+    build_working_set(8, 9);
+    warm(4'b1111, "bist warm-up");
+    u_noc.latency_min = 40;
+    u_noc.latency_max = 200;
+
+    section("sweep in mid-traffic");
+    fork
+      random_traffic(1000, 80, 9);
+      begin
+        cycles(500);
+        maintenance(32'h1, "register sweep", 32'h2);
+      end
+    join
+    drain("after sweep");
+    foreach (working[index]) begin
+      lookup(working[index], 4'b1111);
+    end
+    drain("rows after sweep");
+
+    section("bist in mid-traffic");
+    fork
+      random_traffic(1200, 80, 10);
+      begin
+        cycles(400);
+        maintenance(32'h2, "BIST", 32'h4);
+      end
+    join
+    drain("after BIST");
+    enable_checkpoint();
+    foreach (working[index]) begin
+      lookup(working[index], 4'b1111);
+    end
+    drain("rows after BIST");
+    expect_read(REG_CTRL, 32'd0, RESP_OKAY, "CTRL reads zero");
+
+    section("bist with faulty reads");
+    // One read of a data macro of slice 5 and one of a tag macro of slice 1 return a wrong bit.
+    jec_macro_counts_pkg::arm_read_flip(jec_macro_counts_pkg::KIND_DATA, 5, "", 128'd1 << 77);
+    jec_macro_counts_pkg::arm_read_flip(jec_macro_counts_pkg::KIND_TAG, 1, "", 128'd1 << 3);
+    maintenance(32'h2, "BIST with faults", 32'h4, 8'b0010_0010);
+    if (jec_macro_counts_pkg::read_flips_pending() != 0) begin
+      fail("BIST never read a faulty macro");
+      jec_macro_counts_pkg::disarm_read_flips();
+    end
+
+    section("rst_n clears BIST_FAIL");
+    wait_axi_phase();
+    rst_request = 1'b0;
+    @(posedge clk);
+    rst_request = 1'b1;
+    cycles(4);
+    wait_core_ready("after reset");
+    expect_read(REG_STATUS, 32'h0000_0003, RESP_OKAY, "STATUS after reset", 32'h0000_FF0F);
+    enable_checkpoint();
+    foreach (working[index]) begin
+      lookup(working[index], 4'b1111);
+    end
+    drain("rows after faulty BIST");
+  endtask
+
+  // TEST SELECTION
+  string test_name;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "hits": test_hits();
+      "sparse": test_sparse();
+      "idle": test_idle();
+      "partial": test_partial();
+      "backpressure": test_backpressure();
+      "tables": test_tables();
+      "axi": test_axi();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "ecc": test_ecc();
+      "bist": test_bist();
+      default: fail({"unknown test ", test_name});
+    endcase
+    end_run(test_name);
+  end
+
+endmodule

@@ -1,0 +1,214 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all bench model signoff ci FORCE
+.DEFAULT_GOAL := all
+
+# KIT
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_VTS := RVT LVT SLVT
+kit_cell_libs = $(foreach vt,$(KIT_VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_SIM_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_CELL_LEFS := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
+
+# The sign-off command runs on four cores, as the flow's tools do.
+SIGNOFF_JOBS := 4
+
+# Pictures come from OpenROAD itself, which reads DEF.
+VIEWER := openroad -no_splash -no_init
+
+# Synthesis gets all three threshold voltages and weighs leakage itself; it
+# takes RVT for most cells, and repair moves late paths to LVT and SLVT. The
+# specification allows SLVT in at most 35% of the cells.
+
+# DFFHQx4 has no scan twin, and scan flops come in only by the scan swap; the
+# layout steps may then size them.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+# CONTENT STAMPS
+# A stage runs again only when the contents of its inputs or its settings change:
+# the stamp file is rewritten only then, and the stage depends on its date.
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
+
+# bench_field LEVEL, top|files|timescale|runs: the bench's settings in designs/LEVEL.json;
+# each run gets the first clock's period last, as sign-off gives it.
+bench_field = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+  period = "+period_ns=%s" % d["clocks"][0]["period_ns"]; \
+  print({"top": b["top"], "files": " ".join(dict.fromkeys(d["files"] + b["files"])), \
+  "timescale": b.get("timescale") or "1ns/1ps", \
+  "runs": "\n".join(run + " " + period for run in b["plusargs"])}[sys.argv[2]])' designs/$(1).json $(2)
+
+design_json = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' designs/$(1).json
+
+# LEVELS
+# A level's make include sets NAME_SHORT, NAME_FILES, NAME_SDC, NAME_MACROS,
+# NAME_MACRO_LEFS, NAME_MACRO_LIBS (slow corner; NAME_MACRO_LIBS_TYPICAL and
+# _FAST where the corners differ) and NAME_BLACKBOXES, and the stage scripts
+# live in flow/NAME/ (floorplan.tcl, place.tcl and what they source).
+LEVELS :=
+include tools/tools.mk
+include flow/jec_slice/jec_slice.mk
+include flow/jesolo_ec/jesolo_ec.mk
+-include model/model.mk
+
+define flow_level
+$(1)_DIR := build/$(1)
+$(1)_FILES ?= $$(shell $$(call design_json,$(1),files) 2>/dev/null)
+$(1)_MACRO_LIBS_SLOW ?= $$($(1)_MACRO_LIBS)
+$(1)_MACRO_LIBS_TYPICAL ?= $$($(1)_MACRO_LIBS)
+$(1)_MACRO_LIBS_FAST ?= $$($(1)_MACRO_LIBS)
+$(1)_FLOW_COMMON := $$(wildcard flow/common/libraries.tcl flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl $$(PNR_HOOKS)/*.tcl)
+$(1)_FLOORPLAN_SCRIPTS ?= $$(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pin_order.tcl flow/$(1)/pdn.tcl)
+$(1)_PLACE_SCRIPTS ?= $$(wildcard flow/$(1)/setup.tcl flow/$(1)/place.tcl)
+$(1)_ENV = FLOW_DESIGN=$(1) FLOW_DIR=$$($(1)_DIR) FLOW_SDC="$$($(1)_SDC)" \
+  FLOW_LEFS="$$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $$($(1)_MACRO_LEFS)" \
+  FLOW_LIBS_SLOW="$$(call kit_cell_libs,SS) $$($(1)_MACRO_LIBS_SLOW)" \
+  FLOW_LIBS_TYPICAL="$$(call kit_cell_libs,TT) $$($(1)_MACRO_LIBS_TYPICAL)" \
+  FLOW_LIBS_FAST="$$(call kit_cell_libs,FF) $$($(1)_MACRO_LIBS_FAST)" \
+  FLOW_DONT_USE="$$(DONT_USE)"
+
+.PHONY: synth-$$($(1)_SHORT) floorplan-$$($(1)_SHORT) place-$$($(1)_SHORT) views-$$($(1)_SHORT)
+.PHONY: early-$$($(1)_SHORT) equiv-$$($(1)_SHORT) bench-$$($(1)_SHORT) lock-$$($(1)_SHORT) run-$$($(1)_SHORT) equiv-synth-$$($(1)_SHORT) picture-$$($(1)_SHORT) check-floorplan-$$($(1)_SHORT)
+synth-$$($(1)_SHORT): $$($(1)_DIR)/1_synth.v
+floorplan-$$($(1)_SHORT): $$($(1)_DIR)/2_floorplan.def
+place-$$($(1)_SHORT): $$($(1)_DIR)/3_place.def
+views-$$($(1)_SHORT): $$($(1)_DIR)/$(1).lef
+
+# SYNTHESIS
+$$($(1)_DIR)/1_synth.inputs: FORCE
+	@test -n "$$($(1)_FILES)" || { echo "no source files for $(1): designs/$(1).json gives none"; exit 1; }
+	$$(call stamp,$$@,$$($(1)_FILES) $$($(1)_SDC) $$(SYNTH_SCRIPT) tools/tools.mk $$(call kit_cell_libs,SS) $$($(1)_MACRO_LIBS) $$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $$($(1)_MACRO_LEFS),$$(SYNTH_DONT_USE) $$($(1)_BLACKBOXES))
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.inputs
+	@mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs
+	@rm -rf $$($(1)_DIR)/1_synth_stages
+	@echo "$$(SYNTH) $$@"; DESIGN_TOP=$(1) DESIGN_FILES="$$($(1)_FILES)" DESIGN_SDC=$$(firstword $$($(1)_SDC)) \
+	SYNTH_LIBS="$$(call kit_cell_libs,SS) $$($(1)_MACRO_LIBS)" \
+	SYNTH_LEFS="$$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $$($(1)_MACRO_LEFS)" \
+	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
+	SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$($(1)_DIR)/reports SYNTH_STAGES=$$($(1)_DIR)/1_synth_stages \
+	$$(synth_run) > $$($(1)_DIR)/logs/1_synth.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/1_synth.log; exit 1; }
+
+# FLOORPLAN, POWER GRID AND SCAN SWAP
+$$($(1)_DIR)/2_floorplan.inputs: $$($(1)_DIR)/1_synth.v FORCE
+	$$(call stamp,$$@,$$< $$($(1)_FLOORPLAN_SCRIPTS) $$($(1)_FLOW_COMMON) $$($(1)_SDC) $$($(1)_MACRO_LEFS),$$($(1)_ENV))
+
+$$($(1)_DIR)/2_floorplan.def: $$($(1)_DIR)/2_floorplan.inputs
+	@echo "$$(PNR) $$@"; $$($(1)_ENV) $$(PNR) -exit flow/$(1)/floorplan.tcl > $$($(1)_DIR)/logs/2_floorplan.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/2_floorplan.log; exit 1; }
+
+# PLACEMENT, SCAN STITCH AND TIMING REPAIR
+$$($(1)_DIR)/3_place.inputs: $$($(1)_DIR)/2_floorplan.def FORCE
+	$$(call stamp,$$@,$$($(1)_DIR)/2_floorplan.odb $$($(1)_PLACE_SCRIPTS) $$($(1)_FLOW_COMMON) $$($(1)_SDC),$$($(1)_ENV))
+
+$$($(1)_DIR)/3_place.def: $$($(1)_DIR)/3_place.inputs
+	@echo "$$(PNR) $$@"; $$($(1)_ENV) $$(PNR) -exit flow/$(1)/place.tcl > $$($(1)_DIR)/logs/3_place.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/3_place.log; exit 1; }
+
+# VIEWS FOR THE LEVEL ABOVE
+# Written from the placed database until the level is routed.
+$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/3_place.def flow/common/views.tcl $$($(1)_SDC)
+	@for corner in slow typical fast; do \
+	  echo "$$(PNR) $$($(1)_DIR)/$(1)_$$$$corner.lib"; \
+	  $$($(1)_ENV) VIEW_STAGE=3_place VIEW_CORNER=$$$$corner $$(PNR) -exit flow/common/views.tcl \
+	    > $$($(1)_DIR)/logs/views_$$$$corner.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/views_$$$$corner.log; exit 1; }; \
+	done
+
+# Floorplan and scan targets on the placed level.
+check-floorplan-$$($(1)_SHORT): $$($(1)_DIR)/3_place.def
+	@$$($(1)_ENV) CHECK_DB=$$($(1)_DIR)/3_place.odb $$(PNR) -exit flow/$(1)/check.tcl
+
+# Picture of the placed level, cut to eight colours so that it is small enough
+# to commit.
+$(1)_PICTURE_SCRIPT := $$(firstword $$(wildcard flow/$(1)/picture.tcl) flow/common/picture.tcl)
+picture-$$($(1)_SHORT): $$($(1)_DIR)/3_place.def $$($(1)_PICTURE_SCRIPT)
+	@$$($(1)_ENV) PICTURE_DEF=$$< PICTURE_FILE=$$($(1)_DIR)/place.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen $$(VIEWER) -exit $$($(1)_PICTURE_SCRIPT) > $$($(1)_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/picture.log; exit 1; }
+	convert $$($(1)_DIR)/place.png -colors 8 PNG8:runs/$(1)_place.png
+
+# A script of one's own in the level's settings: make run-slice SCRIPT=file.tcl
+run-$$($(1)_SHORT):
+	@$$($(1)_ENV) $$(PNR) -exit $$(SCRIPT)
+
+# Negative placed slack fails unless signoff/pending lists it.
+slack-$$($(1)_SHORT): $$($(1)_DIR)/3_place.def
+	@bash scripts/check_slack.sh $(1) place $$($(1)_DIR)/reports/3_place.txt
+
+# CHECKS
+lock-$$($(1)_SHORT):
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_ci_$$($(1)_SHORT)
+
+early-$$($(1)_SHORT): $$($(1)_DIR)/3_place.def
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --early $$< --out build/signoff_early_$$($(1)_SHORT)
+
+equiv-synth-$$($(1)_SHORT): $$($(1)_DIR)/1_synth.v
+	@DESIGN_FILES="$$($(1)_FILES)" SYNTH_LIBS="$$(call kit_cell_libs,SS) $$($(1)_MACRO_LIBS)" \
+	SYNTH_STAGES=$$($(1)_DIR)/1_synth_stages \
+	$$(call equiv_run,$(1),$$<,$$($(1)_DIR)/equiv_synth,0)
+
+equiv-$$($(1)_SHORT): $$($(1)_DIR)/3_place.def
+	@DESIGN_FILES="$$($(1)_FILES)" SYNTH_LIBS="$$(call kit_cell_libs,SS) $$($(1)_MACRO_LIBS)" \
+	SYNTH_STAGES=$$($(1)_DIR)/1_synth_stages \
+	$$(call equiv_run,$(1),$$($(1)_DIR)/3_place.v,$$($(1)_DIR)/equiv,1)
+
+# Every run goes ahead after a failed one; the target fails if any did.
+bench-$$($(1)_SHORT):
+	@top=$$$$($$(call bench_field,$(1),top)) && files="$$$$($$(call bench_field,$(1),files))" \
+	  && runs="$$$$($$(call bench_field,$(1),runs))" && timescale=$$$$($$(call bench_field,$(1),timescale)) || exit 1; \
+	failed=""; \
+	while read -r plusargs; do \
+	  echo "== $(1) $$$$plusargs"; \
+	  $$(call sim_run,$$$$top,$$$$files,$$$$plusargs,$$(KIT_SIM_MODELS),$$$$timescale) < /dev/null || failed="$$$$failed $$$${plusargs%% *}"; \
+	done <<< "$$$$runs"; \
+	if [ -n "$$$$failed" ]; then echo "BENCH $(1) failed runs:$$$$failed"; exit 1; fi
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
+
+all: $(foreach level,$(LEVELS),place-$($(level)_SHORT))
+
+# DESIGN DESCRIPTIONS
+# design.json and designs/jec_slice.json are generated from the files in rtl/.
+.PHONY: design-json
+design-json:
+	python3 scripts/design_json.py
+
+# TESTBENCH
+bench: $(foreach level,$(LEVELS),bench-$($(level)_SHORT))
+
+# SIGN-OFF
+# Runs the full sign-off of each level, partition first; the stages after
+# placement are added here as the flow reaches them.
+signoff: $(foreach level,$(LEVELS),place-$($(level)_SHORT))
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) &&) true
+
+# FLOORPLAN AND SCAN CHECKS
+# Each level's check on its placed database, and on a copy with planted faults.
+.PHONY: check-floorplan check-floorplan-fault check-slack-fault
+# The slack check must fail on a report with negative slack that nothing lists.
+check-slack-fault:
+	@: > build/empty_pending
+	@! bash scripts/check_slack.sh jec_slice place tests/cases/slack_negative.txt build/empty_pending
+	@echo "the slack check failed on the planted report"
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$($(level)_SHORT))
+check-floorplan-fault: $(foreach level,$(LEVELS),check-floorplan-bad-$($(level)_SHORT))
+
+# CONTINUOUS INTEGRATION
+# The function checks and the flow run side by side; see scripts/ci.sh.
+ci:
+	bash scripts/ci.sh
+
+FORCE:

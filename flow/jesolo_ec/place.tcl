@@ -1,0 +1,58 @@
+source flow/jesolo_ec/setup.tcl
+source flow/jesolo_ec/scan.tcl
+source flow/jesolo_ec/threshold.tcl
+
+read_db $::env(FLOW_DIR)/2_floorplan.odb
+top_settings
+top_layers
+
+# FIRST PLACEMENT AND SCAN CHAINS
+# The spine is sized for its east-west wiring rather than its cells, so the
+# cells are spread to leave room for routing.
+set last_slice {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "jec_slice" && [regexp {(\d+)[^\d]*$} [$inst getName] -> index] && $index == 7} {
+    set last_slice [$inst getName]
+  }
+}
+global_placement -density 0.4 -skip_io -random_seed 1
+stitch_top_chains 16 $last_slice
+
+# PORT BUFFERS
+# Every switching port gets its own buffer, in the port strip for the south pins
+# and at the spine's west end for the others.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density 0.4 -random_seed 1
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# The specification allows SLVT in at most 35% of the cells.
+limit_slvt_share 0.33
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+write_stage 3_place
+report_stage 3_place
+
+# The slice gate's enable leaves the top a cycle ahead of its op, so every
+# slice's clk_en path is reported on its own.
+set reports [file join $::env(FLOW_DIR) reports]
+set enable_report [open $reports/3_place_clk_en.txt w]
+close $enable_report
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "jec_slice"} {
+    report_checks -path_delay max -to [get_pins "[$inst getName]/clk_en"] -format full_clock_expanded \
+      -fields {slew cap fanout} >> $reports/3_place_clk_en.txt
+  }
+}
+report_checks -path_delay max -from [get_ports rsp_ready] -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} > $reports/3_place_rsp_ready.txt

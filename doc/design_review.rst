@@ -5,9 +5,13 @@ Design review table
 The plan of Jesolo-EC was reviewed before design work began, by reviewers who
 had no part in it and saw only the requirements and the plan. They worked
 concrete cases through it and recomputed its budgets. Findings D1 to D22 come
-from that review. The decisions that fixed what the plan left open (ports,
-pipeline, tracker rules and registers) were reviewed the same way, and S1 to S5
-are its findings. Every fix below is part of the
+from that review. A second reading of the plan and the requirements, in which
+nothing was run, gave the cases S1 to S5. The changes that design work later
+made to the plan (row entries as fetch entries, the reservation at admission,
+holding reports during give-up, the hand-over of freed ways, the report queue
+and the stretched slice reset) were reviewed again by a reviewer with no part
+in them, who worked cases through them and ran the testbench on a copy; R1 to
+R6 are its findings. Every fix below is part of the
 `specification <specification.rst>`__.
 
 The last column names the testbench run, protocol model or flow run that

@@ -166,6 +166,10 @@ Markers
    FILL, RELEASE and UNPIN each take a marker credit. The tracker keeps the expected markers of each slice
    in issue order with the action due at each (retire a row, wake a waiting row) and checks every returning
    marker against the oldest. The report queue holds the waiting slots plus the marker credits.
+   The RTL sizes it differently: the queue is 16 deep and admission counts every op in the slices,
+   every captured report and every queued report against it. The queue pops every cycle and the
+   tracker's stages never stall, so its credits always return and it cannot overflow; an assertion
+   holds this in every testbench run. The model checked the first sizing, not this one (R4).
 
 Give-up and replay timing
    A row gives its way up only with no transfer in flight, no sectors still wanted and no lookup attached

@@ -192,7 +192,7 @@ The fill tracker at the top owns every fetch. It holds:
   request's tag. An entry lives from the row's first report until the marker
   of the row's last op has returned.
 - 64 waiting slots, one per lookup that is accepted and not yet answered.
-- for each slice, the markers it still owes, in issue order.
+- a report queue of 16 entries between the slices and the tracker.
 - two fill-return buffers.
 
 Reports are handled one a cycle, in the order in which each slice sent them.
@@ -223,8 +223,10 @@ settled with the message model (`protocol_models.rst <protocol_models.rst>`__),
 whose counterexamples become testbench cases.
 
 - **Markers (D2).** Every ``FILL``, ``RELEASE`` and ``UNPIN`` returns a marker down
-  the in-order report path, and the tracker checks each against the oldest
-  marker that the slice owes. A row's entry is retired only when the marker of
+  the in-order report path. The tracker keeps no list of owed markers: it works
+  out each marker's action from the state of the row that the marker names
+  (giving up its way, handing it over, or still filling), so a marker that no
+  row expects is not detected (R5). A row's entry is retired only when the marker of
   its last op has returned. A report for the row that arrives before that is
   merged or held, never allocated afresh.
 - **Hold while a way is given up (S1).** Once the tracker has sent a row's
@@ -639,13 +641,17 @@ Tracker tables and fill latency
 -------------------------------
 
 An accepted lookup reserves a row entry from acceptance until its report is
-handled, about 8 cycles, so about 8 entries are reserved at one lookup a
-cycle and 24 are left for pending rows. A row holds its entry for the fill
-round trip ``L`` and about 15 cycles more (report, fill, replay, unpin and its
-marker). With at most one new row per 10 lookups the sustained rate holds
-while ``0.1 x (L + 15) < 24``, that is for ``L`` up to about 225 cycles
-(160 ns). The waiting slots allow ``(64 - 8) / 0.1 = 560`` cycles. Beyond that
-admission slows the lookups rather than losing them (D4, S2).
+handled or its response is written, about 10 cycles, so about 10 entries are
+reserved at one lookup a cycle and 22 are left for pending rows. A row holds
+its entry for the fill round trip ``L`` and about 30 cycles more (report, fill,
+pick, replay, the give-up engine, ``UNPIN`` and its marker). With at most one
+new row per 10 lookups the sustained rate holds while
+``0.1 x (L + 30) < 22``, that is for ``L`` up to about 130 cycles (93 ns).
+The waiting slots allow ``(64 - 10) / 0.1 = 540`` cycles. Beyond that
+admission slows the lookups rather than losing them (D4, S2). A run of the
+workload at fixed NoC latencies on a copy of the design gave 97.3% at 40
+cycles, 95.0% at 140, 88.6% at 185 and 76.5% at 300 (R1); the testbench's own
+runs use 20 to 60 cycles.
 
 Two fill-return buffers sustain 0.1 fills a cycle while the credit loop
 (buffer freed, credit pulse, next ``frt_valid``) is shorter than 20 cycles.

@@ -1,0 +1,121 @@
+Runs
+====
+
+Each row is one run of the flow. Runs on RTL between commits name the RTL by
+the time of its files; those trial versions were not committed. Hold,
+overflow and DRC counts wait for the clock tree and routing, which no run has
+reached yet. Records of the runs that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - jec_slice
+     - trial 07:12
+     - placement
+     - -30.4
+     - -0.10
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jec_slice_place.rst``
+   * - S2
+     - jec_slice
+     - trial 07:25
+     - placement
+     - +9.9
+     - 0
+     - not run
+     - 1,306 tracks (trial global route)
+     - not run
+     - not recorded
+     - ``jec_slice_place.rst``
+   * - S3
+     - jec_slice
+     - commit 6789e78
+     - placement
+     - +13.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,611
+     - ``jec_slice_place.rst``
+   * - T1
+     - jesolo_ec
+     - trial 07:29
+     - placement
+     - -480
+     - -2,189
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T2
+     - jesolo_ec
+     - trial 08:11
+     - placement
+     - -243 and -421 (two runs)
+     - -166 and -584
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T3
+     - jesolo_ec
+     - trial 08:50
+     - placement
+     - -365
+     - -539
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T4
+     - jesolo_ec
+     - trial 09:00, bank regions
+     - placement
+     - -3,600
+     - not recorded
+     - not run
+     - placement overflow
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T5
+     - jesolo_ec
+     - trial 09:40
+     - placement
+     - -230
+     - -153
+     - not run
+     - 10 edges (trial global route)
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T6
+     - jesolo_ec
+     - commit 66379c8
+     - placement
+     - -360
+     - -606
+     - not run
+     - not run
+     - not run
+     - 248,658 (74% of the core, slices included)
+     - ``jesolo_ec_place.rst``

@@ -25,4 +25,6 @@ sim_run = $(SIM) sim --threads $(SIM_THREADS) --timescale $(5) --top $(1) $(addp
 # DESIGN_FILES; SCAN=1 holds the test inputs at 0 and drops scan_out.
 EQUIV := eqcheck
 EQUIV_THREADS := 4
-equiv_run = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv/run.sh $(1) $(2) $(3) $(4)
+# The clocks are those of the level's design description.
+equiv_clocks = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(if $(filter jesolo_ec,$(1)),design.json,designs/$(1).json))
+equiv_run = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_CLOCKS="$(call equiv_clocks,$(1))" tools/equiv/run.sh $(1) $(2) $(3) $(4)

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Usage: run.sh TOP NETLIST FOLDER SCAN
 # Proves NETLIST equal to the source files of DESIGN_FILES with eqcheck, in
-# FOLDER. SYNTH_LIBS names the Liberty files and SYNTH_STAGES the synthesis
-# stages that guide the proof. With SCAN=1 the scan enable is held at 0 and the
+# FOLDER. SYNTH_LIBS names the Liberty files, SYNTH_STAGES the synthesis
+# stages that guide the proof and EQUIV_CLOCKS the clock ports (default clk). With SCAN=1 the scan enable is held at 0 and the
 # scan outputs are taken off both designs. Exit 0 only on a proof.
 set -euo pipefail
 top=$1
@@ -49,8 +49,15 @@ cp -r "$SYNTH_STAGES" "$folder/in/stages"
 
 # JOB
 library_list=$(for library in $SYNTH_LIBS; do printf "'%s', " "$(realpath "$library")"; done)
+clocks=(${EQUIV_CLOCKS:-clk})
+clock_list=$(for clock in "${clocks[@]}"; do printf "'%s', " "$clock"; done)
 sed -e "s|@TOP@|$top|g" -e "s|@LIBRARIES@|${library_list%, }|" -e "s|@THREADS@|${EQUIV_THREADS:-4}|" \
-  "$tools/job.yaml" > "$folder/job.yaml"
+  -e "s|@CLOCKS@|${clock_list%, }|" "$tools/job.yaml" > "$folder/job.yaml"
+# With more than one clock the control rule is off: glitches and crossings
+# are left to the sign-off command's crossings check.
+if [ "${#clocks[@]}" -gt 1 ]; then
+  echo "control_rule: off" >> "$folder/job.yaml"
+fi
 if [ "$scan" = 1 ]; then
   echo "constants: {scan_en: 0}" >> "$folder/job.yaml"
 fi

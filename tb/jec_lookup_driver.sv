@@ -12,6 +12,8 @@ module jec_lookup_driver (
     logic [3:0] mask;
     bit uncontended;
     int forced_id;
+    logic [127:0] flip;
+    bit flip_err;
   } request_t;
 
   request_t queue [$];
@@ -41,12 +43,18 @@ module jec_lookup_driver (
   end
 
   task automatic push(input logic [31:0] key, input logic [3:0] mask, input bit uncontended = 1'b0);
-    queue.push_back('{key: key, mask: mask, uncontended: uncontended, forced_id: -1});
+    queue.push_back('{key: key, mask: mask, uncontended: uncontended, forced_id: -1, flip: '0, flip_err: 1'b0});
+  endtask
+
+  // Offer a lookup whose read carries an injected error, expected back as given by expect_flip.
+  task automatic push_with_flip(input logic [31:0] key, input logic [3:0] mask, input logic [127:0] flip,
+                                input bit flip_err);
+    queue.push_back('{key: key, mask: mask, uncontended: 1'b0, forced_id: -1, flip: flip, flip_err: flip_err});
   endtask
 
   // Offer a lookup under a given ID, which may be that of an outstanding lookup.
   task automatic push_with_id(input logic [31:0] key, input logic [3:0] mask, input int id);
-    queue.push_back('{key: key, mask: mask, uncontended: 1'b0, forced_id: id});
+    queue.push_back('{key: key, mask: mask, uncontended: 1'b0, forced_id: id, flip: '0, flip_err: 1'b0});
   endtask
 
   function automatic bit idle();
@@ -95,6 +103,9 @@ module jec_lookup_driver (
       end
       if (lkp_ready === 1'b1) begin
         note_accept(current_id, current.key, current.mask, now_edge, current.uncontended);
+        if (current.flip != 0 || current.flip_err) begin
+          expect_flip(current_id, current.flip, current.flip_err);
+        end
         accepted_count++;
         if (logging) begin
           accept_log.push_back(now_edge);

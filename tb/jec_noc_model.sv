@@ -43,6 +43,7 @@ module jec_noc_model (
   longint last_fill_edge = 0;
   logic [31:0] fetch_log [$];
   longint fetch_edge [logic [31:0]];
+  int fetch_tag [logic [31:0]];
   longint fill_edge [logic [31:0]];
   bit was_in_reset = 1'b0;
 
@@ -134,6 +135,7 @@ module jec_noc_model (
       credit_edges.push_back(now_edge + credit_delay);
       fetch_log.push_back(frq_key);
       fetch_edge[frq_key] = now_edge;
+      fetch_tag[frq_key] = int'(frq_tag);
     end else if (x_checks_on && frq_valid !== 1'b0) begin
       fail("frq_valid unknown");
     end

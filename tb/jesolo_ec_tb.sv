@@ -179,6 +179,7 @@ module jesolo_ec_tb;
   longint release_edge = 0;
   longint axi_release_edge = 0;
   bit checks_on = 1'b0;
+  bit previous_edge_low = 1'b1;
   bit sweep_watch = 1'b0;
   bit sweep_seen_low = 1'b0;
   longint sweep_watch_from = 0;
@@ -247,6 +248,11 @@ module jesolo_ec_tb;
       end
     end
 
+    // A response with no lookup outstanding is one that a reset should have dropped, or none at all.
+    if (checks_on && rst_n && rsp_valid === 1'b1 && outstanding_count == 0) begin
+      fail($sformatf("rsp_valid high with no lookup outstanding (id %0d)", rsp_id));
+    end
+
     u_noc.step(rst_n);
     u_driver.step(rst_n);
     u_monitor.step(rst_n);
@@ -255,9 +261,9 @@ module jesolo_ec_tb;
     end
 
     // QUIET PORTS IN RESET AND SWEEP
-    if (checks_on && !rst_n && core_low_edges >= 2) begin
+    if (checks_on && previous_edge_low) begin
       if (lkp_ready !== 1'b0 || rsp_valid !== 1'b0 || frq_valid !== 1'b0 || frt_credit !== 1'b0) begin
-        fail($sformatf("port active while rst_n is low: lkp_ready %b rsp_valid %b frq_valid %b frt_credit %b",
+        fail($sformatf("port active after an edge with rst_n low: lkp_ready %b rsp_valid %b frq_valid %b frt_credit %b",
                        lkp_ready, rsp_valid, frq_valid, frt_credit));
       end
     end
@@ -268,6 +274,7 @@ module jesolo_ec_tb;
                        lkp_ready, frt_credit, now_edge - release_edge));
       end
     end
+    previous_edge_low = !rst_n;
   end
 
   // AXI HANDSHAKES
@@ -817,6 +824,187 @@ module jesolo_ec_tb;
     check_full_rate("one slice stream", 300, 5, 1);
     $display("FIGURE hit_latency_cycles %0d", max_uncontended_latency);
     $display("uncontended hits measured: %0d", uncontended_count);
+
+    section("least recently used way and released victims");
+    strict = 1'b0;
+    for (int round = 0; round < 4; round++) begin
+      replacement_round(round, round % 2 == 1);
+    end
+  endtask
+
+  // Four rows fill one set of every slice and are then hit in a random order. A new row must
+  // evict the least recently used of them. When the new row is looked up twice back to back,
+  // the second lookup claims the next least recent way, which is given back and written
+  // invalid, so its old row misses as well. The other rows keep hitting.
+  task automatic replacement_round(input int round, input bit twice);
+    logic [31:0] rows [SLICES][4];
+    logic [31:0] newcomer [SLICES];
+    int order [SLICES][4];
+    int kept_from;
+    longint mark;
+
+    u_noc.latency_min = 12;
+    u_noc.latency_max = 30;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int way = 0; way < 4; way++) begin
+        rows[slice][way] = make_key(int'(random_below(TABLES)), slice, 40 + round, 200 + 8 * round + way, 17);
+        lookup(rows[slice][way], 4'b0001);
+        order[slice][way] = way;
+      end
+      newcomer[slice] = make_key(int'(random_below(TABLES)), slice, 40 + round, 204 + 8 * round, 17);
+      order[slice].shuffle();
+    end
+    drain("replacement set-up");
+
+    // The ways stay pinned until the tracker has given each row's way up, one row after
+    // another, well after the last answer. A pinned way is never a victim.
+    cycles(320);
+
+    // Each way in turn is made the least recently used one, and a new row must replace it
+    // while the other three keep hitting.
+    for (int step = 0; step < 4; step++) begin
+      logic [31:0] entering [SLICES];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int others [$];
+        for (int way = 0; way < 4; way++) begin
+          if (way != step) begin
+            others.push_back(way);
+          end
+        end
+        others.shuffle();
+        lookup(rows[slice][step], 4'b0001);
+        foreach (others[index]) begin
+          lookup(rows[slice][others[index]], 4'b0001);
+        end
+      end
+      drain("least recently used way");
+      mark = now_edge;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        entering[slice] = make_key(int'(random_below(TABLES)), slice, 40 + round, 8 * round + step, 18);
+        lookup(entering[slice], 4'b0001);
+      end
+      drain("row entering over the least recently used way");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int way = 0; way < 4; way++) begin
+          if (way != step) begin
+            lookup(rows[slice][way], 4'b0001);
+          end
+        end
+      end
+      drain("rows kept beside the entering row");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int way = 0; way < 4; way++) begin
+          if (way != step && u_noc.fetch_edge.exists(rows[slice][way]) &&
+              u_noc.fetch_edge[rows[slice][way]] > mark) begin
+            fail($sformatf("slice %0d: way %0d refetched when way %0d was the least recently used", slice, way,
+                           step));
+          end
+        end
+        rows[slice][step] = entering[slice];
+      end
+    end
+
+    // The least recently used way is pinned by a partial hit whose fill is held back, so a new
+    // row must take the lowest way that is neither pinned nor claimed.
+    begin
+      int pinned;
+      int victim;
+      logic [31:0] entering [SLICES];
+      pinned = round % 4;
+      victim = (pinned == 0) ? 1 : 0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        u_noc.withheld[rows[slice][pinned]] = 1'b1;
+        lookup(rows[slice][pinned], 4'b0011);
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int way = 0; way < 4; way++) begin
+          if (way != pinned) begin
+            lookup(rows[slice][way], 4'b0001);
+          end
+        end
+      end
+      wait_outstanding(SLICES, "pinned least recently used way");
+      mark = now_edge;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        entering[slice] = make_key(int'(random_below(TABLES)), slice, 40 + round, 8 * round + 4, 18);
+        lookup(entering[slice], 4'b0001);
+      end
+      wait_outstanding(SLICES, "row entering beside a pinned way");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int way = 0; way < 4; way++) begin
+          if (way != pinned && way != victim) begin
+            lookup(rows[slice][way], 4'b0001);
+          end
+        end
+      end
+      wait_outstanding(SLICES, "rows kept beside a pinned way");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int way = 0; way < 4; way++) begin
+          if (way != pinned && way != victim && u_noc.fetch_edge.exists(rows[slice][way]) &&
+              u_noc.fetch_edge[rows[slice][way]] > mark) begin
+            fail($sformatf("slice %0d: way %0d refetched when way %0d was the lowest free way", slice, way,
+                           victim));
+          end
+        end
+      end
+      release_withheld();
+      drain("pinned way released");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        rows[slice][victim] = entering[slice];
+      end
+      cycles(120);
+    end
+
+    for (int position = 0; position < 4; position++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        lookup(rows[slice][order[slice][position]], 4'b0001);
+      end
+    end
+    drain("replacement order");
+
+    mark = now_edge;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      lookup(newcomer[slice], 4'b0001);
+      if (twice) begin
+        lookup(newcomer[slice], 4'b0001);
+      end
+    end
+    drain("replacement newcomer");
+
+    kept_from = twice ? 2 : 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int position = kept_from; position < 4; position++) begin
+        lookup(rows[slice][order[slice][position]], 4'b0001);
+      end
+    end
+    drain("replacement kept rows");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int position = kept_from; position < 4; position++) begin
+        logic [31:0] key;
+        key = rows[slice][order[slice][position]];
+        if (u_noc.fetch_edge.exists(key) && u_noc.fetch_edge[key] > mark) begin
+          fail($sformatf("slice %0d: row %0d of the use order was refetched after a new row entered its set",
+                         slice, position));
+        end
+      end
+    end
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int position = kept_from - 1; position >= 0; position--) begin
+        lookup(rows[slice][order[slice][position]], 4'b0001);
+      end
+    end
+    drain("replacement evicted rows");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int position = 0; position < kept_from; position++) begin
+        logic [31:0] key;
+        key = rows[slice][order[slice][position]];
+        if (!(u_noc.fetch_edge.exists(key) && u_noc.fetch_edge[key] > mark)) begin
+          fail($sformatf("slice %0d: %s row still hit after a new row entered its set", slice,
+                         (position == 0) ? "least recently used" : "released"));
+        end
+      end
+    end
   endtask
 
   // A stream of hits with rsp_ready high must be accepted every cycle.
@@ -898,7 +1086,7 @@ module jesolo_ec_tb;
     longint start_taken;
     longint start_fetches;
 
-    watchdog_cycles = 9000;
+    watchdog_cycles = 16000;
     strict = 1'b1;
     build_working_set(8, 0);
     warm(4'b1111, "idle warm-up");
@@ -929,6 +1117,41 @@ module jesolo_ec_tb;
     stream(100, 1'b1, 4'b0011);
     drain("after idle");
     $display("FIGURE hit_latency_cycles %0d", max_uncontended_latency);
+
+    // Two rows of every set of every slice miss four lookups apart, well inside the fill
+    // latency, so the second reads the first one's pin and claim from the set's flops rather
+    // than through the bypass. Both must stay valid in their own ways.
+    section("two misses to every set");
+    u_noc.in_order = 1'b1;
+    u_noc.latency_min = 40;
+    u_noc.latency_max = 40;
+    for (int first = 0; first < SETS * SLICES; first += 4) begin
+      while (outstanding_count > 12) begin
+        @(posedge clk);
+      end
+      for (int row = 0; row < 2; row++) begin
+        for (int pair = first; pair < first + 4; pair++) begin
+          while (u_driver.queue.size() >= 2) begin
+            @(posedge clk);
+          end
+          lookup(make_key(pair % TABLES, pair % SLICES, pair / SLICES, 2 * pair + row, 14), 4'b0001);
+        end
+      end
+    end
+    drain("two misses to every set");
+    u_noc.in_order = 1'b0;
+    u_noc.latency_min = 12;
+    u_noc.latency_max = 40;
+
+    // Fills return in request order, so a second row written over the first one's way would
+    // leave the first row missing.
+    for (int pair = 0; pair < SETS * SLICES; pair++) begin
+      while (u_driver.queue.size() >= 2) begin
+        @(posedge clk);
+      end
+      lookup(make_key(pair % TABLES, pair % SLICES, pair / SLICES, 2 * pair, 14), 4'b0001);
+    end
+    drain("first rows of every set hit");
   endtask
 
   // RUN: PARTIAL
@@ -1291,6 +1514,42 @@ module jesolo_ec_tb;
   endtask
 
   // RUN: TABLES
+  task automatic wait_outstanding(input int count, input string where, input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!(u_driver.idle() && outstanding_count == count)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d lookups outstanding after %0d cycles, expected %0d", where, outstanding_count,
+                       limit, count));
+        report_outstanding();
+        return;
+      end
+    end
+  endtask
+
+  // With every fill held back, misses to distinct rows are admitted until all 32 row entries
+  // are in use; an entry that is never freed shows as one miss fewer.
+  task automatic admission_check(input string where, input int salt);
+    longint mark;
+    u_noc.latency_min = 20;
+    u_noc.latency_max = 20;
+    u_noc.hold_returns = 1'b1;
+    mark = u_driver.accepted_count;
+    for (int row = 0; row < 33; row++) begin
+      lookup(make_key(row % TABLES, 1, row, row, salt), 4'b0001);
+    end
+    cycles(300);
+    $display("%s: %0d of 33 misses admitted", where, u_driver.accepted_count - mark);
+    if (u_driver.accepted_count - mark != 32) begin
+      fail($sformatf("%s: %0d misses admitted with every fill held back, expected one per row entry (32)",
+                     where, u_driver.accepted_count - mark));
+    end
+    u_noc.hold_returns = 1'b0;
+    drain(where, 4000);
+  endtask
+
   task automatic test_tables();
     logic [31:0] crowd [8];
     longint mark;
@@ -1310,6 +1569,7 @@ module jesolo_ec_tb;
     end
     cycles(300);
     u_driver.measuring = 1'b0;
+    $display("ce-3: %0d of 33 misses admitted", u_driver.accepted_count - mark);
     if (u_driver.accepted_count - mark > 32) begin
       fail($sformatf("%0d misses admitted with every fill held back, more than 32 fetch entries",
                      u_driver.accepted_count - mark));
@@ -1459,6 +1719,118 @@ module jesolo_ec_tb;
       drain("ce-5");
     end
     u_noc.in_order = 1'b0;
+
+    // Ten rows wait in one fully pinned set. Before each of them arrives, the pending row with
+    // the highest fetch tag is let go, so the waiters do not take row entries in their arrival
+    // order. Each freed way must then go to the oldest waiter, one at a time.
+    section("waiters in an order apart from their entries");
+    begin
+      logic [31:0] pins [4];
+      logic [31:0] fillers [$];
+      logic [31:0] waiters [10];
+      int filler_ids [logic [31:0]];
+      int id;
+
+      u_noc.latency_min = 20;
+      u_noc.latency_max = 20;
+      for (int way = 0; way < 4; way++) begin
+        pins[way] = make_key(way, 3, 45, 1800 + way, 15);
+        u_noc.withheld[pins[way]] = 1'b1;
+        mark = now_edge;
+        issue(pins[way], 4'b0001, id);
+        wait_fetch(pins[way], mark);
+      end
+      for (int index = 0; index < 12; index++) begin
+        logic [31:0] key;
+        key = make_key(index, (index % 7 < 3) ? index % 7 : index % 7 + 1, 30 + index, 1810 + index, 15);
+        u_noc.withheld[key] = 1'b1;
+        mark = now_edge;
+        issue(key, 4'b0001, id);
+        filler_ids[key] = id;
+        wait_fetch(key, mark);
+        fillers.push_back(key);
+      end
+      fillers.sort() with (u_noc.fetch_tag[item]);
+      for (int index = 0; index < 10; index++) begin
+        logic [31:0] released;
+        waiters[index] = make_key(index, 3, 45, 1830 + index, 15);
+        u_noc.withheld[waiters[index]] = 1'b1;
+        issue(waiters[index], 4'b0001, id);
+        cycles(12);
+        released = fillers.pop_back();
+        u_noc.withheld.delete(released);
+        while (busy[filler_ids[released]]) begin
+          @(posedge clk);
+        end
+        cycles(24);
+      end
+      for (int index = 0; index < 10; index++) begin
+        if (u_noc.fetch_edge.exists(waiters[index])) begin
+          fail($sformatf("waiting row %0d fetched while every way of its set is pinned", index));
+        end
+      end
+      for (int index = 0; index < 10; index++) begin
+        mark = now_edge;
+        if (index < 4) begin
+          u_noc.withheld.delete(pins[index]);
+        end else begin
+          u_noc.withheld.delete(waiters[index - 4]);
+        end
+        wait_fetch(waiters[index], mark, 600);
+        // A row of another set gives up its way right after the hand-over; the way stays
+        // in its own set.
+        if (index < 9) begin
+          logic [31:0] bystander;
+          bystander = make_key(index, 5, 50 + index, 1850 + index, 15);
+          issue(bystander, 4'b0001, id);
+          while (busy[id]) begin
+            @(posedge clk);
+          end
+          cycles(30);
+        end
+        for (int younger = index + 1; younger < 10; younger++) begin
+          if (u_noc.fetch_edge.exists(waiters[younger])) begin
+            fail($sformatf("freed way went to waiting row %0d ahead of the older row %0d", younger, index));
+          end
+        end
+      end
+      release_withheld();
+      drain("waiters apart from their entries");
+    end
+
+    // Twenty-five pending rows hold the low row entries, so the give-ups below run on the high
+    // ones. Two partial lookups reach a row around the point where it gives up its way, 0 to 13
+    // cycles after its fill; whether held or merged, each is answered, and no entry may be lost.
+    section("two lookups at a give-up, high row entries");
+    begin
+      logic [31:0] key;
+      int held;
+      u_noc.in_order = 1'b0;
+      u_noc.latency_min = 20;
+      u_noc.latency_max = 20;
+      held = 0;
+      for (int index = 0; index < 25; index++) begin
+        key = make_key(index, index % 6, index, 1900 + index, 16);
+        u_noc.withheld[key] = 1'b1;
+        lookup(key, 4'b0001);
+        held++;
+      end
+      wait_outstanding(held, "rows held for the give-up races");
+      for (int trial = 0; trial < 28; trial++) begin
+        key = make_key(trial % TABLES, 6 + trial % 2, 20 + trial, 1940 + trial, 16);
+        mark = now_edge;
+        lookup(key, 4'b0001);
+        lookup(key, 4'b0001);
+        wait_fill(key, mark);
+        cycles(trial / 2);
+        lookup(key, 4'b0011);
+        lookup(key, 4'b0110);
+        wait_outstanding(held, "give-up race");
+      end
+      release_withheld();
+      drain("give-up races");
+    end
+    admission_check("after the give-up races", 17);
 
     section("slow return under random load");
     u_noc.latency_min = 200;
@@ -1723,6 +2095,45 @@ module jesolo_ec_tb;
     end
     u_noc.request_credits = 8;
 
+    // Every counter is made nonzero and the banks hold responses that rsp_ready keeps back;
+    // a one-cycle reset must drop them and clear every counter.
+    section("held responses and counters at a one-cycle reset");
+    u_noc.latency_min = 12;
+    u_noc.latency_max = 40;
+    build_working_set(2, 13);
+    warm(4'b0011, "held responses warm-up");
+    lookup(working[0], 4'b0111);
+    drain("partial hit before the reset");
+    ecc_case(working[1], 4'b0001, jec_macro_counts_pkg::KIND_DATA, 128'd1 << 9, 1'b0, "corrected before the reset");
+    ecc_case(working[2], 4'b0010, jec_macro_counts_pkg::KIND_DATA, 128'd3 << 20, 1'b1,
+             "uncorrectable before the reset");
+    for (logic [11:0] address = REG_CNT_LOOKUPS; address <= REG_CNT_UNCORRECTABLE; address += 4) begin
+      axi_read(address, value, response);
+      if (response !== RESP_OKAY || value == 0) begin
+        fail($sformatf("counter %h reads %0d before the reset, expected a count", address, value));
+      end
+    end
+    u_monitor.stall_until = now_edge + 100000;
+    for (int count = 0; count < 8; count++) begin
+      lookup(working[random_below(32'(working.size()))], 4'b0011);
+    end
+    wait_driver_idle("held responses");
+    cycles(24);
+    if (rsp_valid !== 1'b1) begin
+      fail("no response held by rsp_ready before the reset");
+    end
+    wait_axi_phase();
+    rst_request = 1'b0;
+    @(posedge clk);
+    rst_request = 1'b1;
+    cycles(12);
+    u_monitor.stall_until = now_edge;
+    wait_core_ready("after a one-cycle reset with held responses");
+    for (logic [11:0] address = REG_CNT_LOOKUPS; address <= REG_CNT_UNCORRECTABLE; address += 4) begin
+      expect_read(address, 32'd0, RESP_OKAY, "counter after rst_n");
+    end
+    enable_checkpoint();
+
     section("one-cycle reset");
     random_traffic(300, 70, 1);
     rst_request = 1'b0;
@@ -1847,6 +2258,80 @@ module jesolo_ec_tb;
     end
   endtask
 
+  // One four-sector lookup per slice and pattern. The same pattern is armed for each of the
+  // slice's data and check macros, so every 64-bit word of the row reads it. A slice's next
+  // pattern is armed only once its previous lookup has read its macros.
+  longint sweep_reads [SLICES];
+
+  task automatic ecc_pattern(input int slice, input logic [127:0] data_bits, input logic [31:0] check_bits,
+                             input bit expect_err);
+    int waited;
+    waited = 0;
+    while (jec_macro_counts_pkg::slice_reads[jec_macro_counts_pkg::KIND_DATA][slice] < sweep_reads[slice] &&
+           waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200 || jec_macro_counts_pkg::read_flips_pending_in(slice) != 0) begin
+      fail($sformatf("slice %0d: injected errors not read (%0d pending)", slice,
+                     jec_macro_counts_pkg::read_flips_pending_in(slice)));
+      jec_macro_counts_pkg::disarm_read_flips();
+    end
+    for (int macro = 0; macro < 2 * SECTORS && data_bits != 0; macro++) begin
+      jec_macro_counts_pkg::arm_read_flip(jec_macro_counts_pkg::KIND_DATA, slice, "", data_bits);
+    end
+    for (int macro = 0; macro < SECTORS && check_bits != 0; macro++) begin
+      jec_macro_counts_pkg::arm_read_flip(jec_macro_counts_pkg::KIND_CHECK, slice, "", 128'(check_bits));
+    end
+    sweep_reads[slice] = jec_macro_counts_pkg::slice_reads[jec_macro_counts_pkg::KIND_DATA][slice] + 2 * SECTORS;
+    while (u_driver.queue.size() >= 2) begin
+      @(posedge clk);
+    end
+    if (expect_err) begin
+      u_driver.push_with_flip(working[slice], 4'b1111, data_bits, 1'b1);
+    end else begin
+      lookup(working[slice], 4'b1111);
+    end
+  endtask
+
+  // The low and high 64-bit words of each macro word take columns 32 apart, each with its own
+  // check bit beside it, so one lookup covers two columns.
+  task automatic ecc_sweep(inout int corrected, inout int uncorrectable);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      sweep_reads[slice] = jec_macro_counts_pkg::slice_reads[jec_macro_counts_pkg::KIND_DATA][slice];
+    end
+    for (int column = 0; column < 32; column++) begin
+      logic [127:0] data_bits;
+      data_bits = (128'd1 << column) | (128'd1 << (96 + column));
+      for (int check = -1; check < 8; check++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          if (check < 0) begin
+            ecc_pattern(slice, data_bits, 32'd0, 1'b0);
+            corrected += 4 * SECTORS;
+          end else begin
+            logic [7:0] low_check;
+            logic [7:0] high_check;
+            low_check = 8'd1 << check;
+            high_check = 8'd1 << ((check + 3) % 8);
+            ecc_pattern(slice, data_bits, {high_check, low_check, high_check, low_check}, 1'b1);
+            uncorrectable += 4 * SECTORS;
+          end
+        end
+      end
+    end
+    for (int check = 0; check < 8; check++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        ecc_pattern(slice, 128'd0, 32'h0101_0101 << check, 1'b0);
+        corrected += 4 * SECTORS;
+      end
+    end
+    drain("error at every bit position");
+    if (jec_macro_counts_pkg::read_flips_pending() != 0) begin
+      fail($sformatf("%0d injected errors never read", jec_macro_counts_pkg::read_flips_pending()));
+      jec_macro_counts_pkg::disarm_read_flips();
+    end
+  endtask
+
   task automatic test_ecc();
     logic [31:0] key;
     int stored;
@@ -1899,6 +2384,11 @@ module jesolo_ec_tb;
       lookup(working[index], 4'b1111);
     end
     drain("clean reads after errors");
+
+    // Every data and check bit of every word of every sector, in each slice: alone it is
+    // corrected, and with one check bit beside it the word is returned raw and flagged.
+    section("error at every bit position");
+    ecc_sweep(corrected, uncorrectable);
     expect_read(REG_CNT_CORRECTED, 32'(corrected), RESP_OKAY, "CNT_CORRECTED");
     expect_read(REG_CNT_UNCORRECTABLE, 32'(uncorrectable), RESP_OKAY, "CNT_UNCORRECTABLE");
 
@@ -1988,6 +2478,8 @@ module jesolo_ec_tb;
     $display("%s done %0d cycles after the start", what, now_edge - written);
   endtask
 
+  int stuck_slices [6] = '{0, 2, 3, 4, 6, 7};
+
   task automatic test_bist();
     watchdog_cycles = 30000;
     strict = 1'b1;
@@ -2035,6 +2527,19 @@ module jesolo_ec_tb;
       fail("BIST never read a faulty macro");
       jec_macro_counts_pkg::disarm_read_flips();
     end
+
+    // One stuck bit in the tag, data or check macros of six slices: exactly those fail.
+    section("bist with stuck-at bits");
+    foreach (stuck_slices[index]) begin
+      int slice;
+      int kind;
+      slice = stuck_slices[index];
+      kind = index % 3;
+      jec_macro_counts_pkg::add_stuck_bit(kind, slice, (kind == jec_macro_counts_pkg::KIND_TAG) ? 5 + 9 * index :
+                                          17 + 37 * index, (7 * index + 3) % ((kind == 0) ? 28 : 32), index % 2);
+    end
+    maintenance(32'h2, "BIST with stuck-at bits", 32'h4, 8'b1101_1101);
+    jec_macro_counts_pkg::clear_stuck_bits();
 
     section("rst_n clears BIST_FAIL");
     wait_axi_phase();

@@ -43,6 +43,38 @@ package jec_macro_counts_pkg;
   int store_flip_generation = 0;
   int store_flips_done = 0;
 
+  // STUCK-AT BITS
+  // A bit of one word, in every macro of its kind in its slice, reads as a fixed value.
+  typedef struct {
+    int kind;
+    int slice;
+    int address;
+    int bit_index;
+    bit value;
+  } stuck_t;
+
+  stuck_t stuck_bits [$];
+
+  function automatic void add_stuck_bit(input int kind, input int slice, input int address, input int bit_index,
+                                        input bit value);
+    stuck_bits.push_back('{kind: kind, slice: slice, address: address, bit_index: bit_index, value: value});
+  endfunction
+
+  function automatic void clear_stuck_bits();
+    stuck_bits.delete();
+  endfunction
+
+  function automatic bit [127:0] apply_stuck_bits(input int kind, input int slice, input int address,
+                                                  input bit [127:0] data);
+    foreach (stuck_bits[index]) begin
+      if (stuck_bits[index].kind == kind && stuck_bits[index].slice == slice &&
+          stuck_bits[index].address == address) begin
+        data[stuck_bits[index].bit_index] = stuck_bits[index].value;
+      end
+    end
+    return data;
+  endfunction
+
   function automatic void clear_counts();
     for (int kind = 0; kind < KINDS; kind++) begin
       reads[kind] = 0;
@@ -104,6 +136,17 @@ package jec_macro_counts_pkg;
 
   function automatic int read_flips_pending();
     return read_flips.size();
+  endfunction
+
+  function automatic int read_flips_pending_in(input int slice);
+    int count;
+    count = 0;
+    foreach (read_flips[index]) begin
+      if (read_flips[index].slice == slice) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   function automatic void disarm_read_flips();

@@ -57,7 +57,8 @@ module jec_macro_model #(
           mem[addr_in] <= wd_in;
           rd_out <= mem[addr_in];
         end else begin
-          rd_out <= mem[addr_in] ^ take_read_flip(KIND, slice, path)[BITS-1:0];
+          rd_out <= apply_stuck_bits(KIND, slice, int'(addr_in), 128'(mem[addr_in]))[BITS-1:0] ^
+                    take_read_flip(KIND, slice, path)[BITS-1:0];
         end
       end
     end else begin

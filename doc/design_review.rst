@@ -245,3 +245,53 @@ covers the finding. Results are reported in the README and the run records.
        that load. The IR run with one-slice activity has not been run yet.
      - ``ir`` at slice and top with one-slice activity
 
+   * - R1
+     - The fill-latency bound given for integration (225 cycles) assumed that
+       a reservation lasts 8 cycles and a row keeps its entry for ``L + 15``.
+       Measured, a reservation lasts about 10 cycles and a row about
+       ``L + 30``. The workload at a fixed NoC latency of 225 cycles accepts
+       87.8% of cycles, at 185 cycles 88.6%.
+     - serious
+     - The bound is corrected to about 130 cycles (93 ns) in the
+       specification and the integration notes. Raising it (an earlier
+       return of a full hit's reservation, an overlapping give-up engine) is
+       left open.
+     - ``workload`` at fixed NoC latencies, run on a copy of the design; not
+       among the testbench's runs
+   * - R2
+     - A register stage between the slices and the spine's banks, studied
+       for timing, adds 2,600 to 8,900 flops and two bank entries to a top
+       already over its planned size, and brings the hit latency to the
+       limit of 9.
+     - serious
+     - The stage is not part of the committed design: a trial with it grew
+       the top to 88,734 cells and placed no better (run T7). Any later
+       version must budget its cells and keep the latency within the limit.
+     - top placement runs (``runs/jesolo_ec_place.rst``)
+   * - R3
+     - With that stage, the report credit would count reports held in the new
+       register nowhere, and the report queue could reach 18 of 16 entries.
+     - minor
+     - As R2. The report credit must count every stage a report can sit in.
+     - assertion ``report_queue_never_overflows`` in every testbench run
+   * - R4
+     - The protocol model sized the report queue as the waiting slots plus the
+       marker credits. The RTL has no marker credits and a 16-entry queue.
+     - minor
+     - The RTL's rule is sound: the queue pops every cycle, the tracker's
+       stages never stall, and admission counts every op and report against
+       the queue. ``protocol_models.rst`` says that the model checked the
+       other sizing.
+     - assertion ``report_queue_never_overflows``, every testbench run
+   * - R5
+     - The specification described lists of owed markers per slice, which the
+       RTL does not keep. A marker that no row expects goes undetected.
+     - minor
+     - The specification now describes the state-based matching. A check of
+       unexpected markers is left open.
+     - testbench ``partial``, ``tables``
+   * - R6
+     - A slice idle at the reset edge sees 8 reset edges, not 9.
+     - minor
+     - None needed: the specification asks for at least 8 (D5).
+     - testbench ``core_reset``

@@ -119,3 +119,14 @@ reached yet. Records of the runs that decided something are beside this file.
      - not run
      - 248,658 (74% of the core, slices included)
      - ``jesolo_ec_place.rst``
+   * - T7
+     - jesolo_ec
+     - trial rework, not adopted
+     - placement
+     - -289
+     - -315
+     - not run
+     - not run
+     - not run
+     - not recorded (88,734 cells)
+     - ``jesolo_ec_place.rst``

@@ -39,6 +39,10 @@ Before and after
      - commit 66379c8
      - -360
      - -606
+   * - T7
+     - trial rework of the committed RTL, not adopted
+     - -289
+     - -315
 
 Paths, cause and fix
 --------------------
@@ -69,6 +73,34 @@ the wake selection (``u_tracker.u_rows.g_row[17].stored_set`` to
 (``u_maint.bist_fail`` to ``u_axi_regs.read_data``, -9.5 ps). Placement
 results move by 100 to 200 ps between runs, because repair gives up on ends
 that it judges out of reach.
+
+Trial rework (T7)
+-----------------
+
+A rework of the top RTL on a copy of the repository tried the fixes above in
+six placement runs: a register beside each slice column for responses and
+reports (hit latency 9, banks of 10), input registers with no logic ahead,
+two copies of the fill data, a stage ahead of the fill request port, and
+shorter tracker stages. The top grew from 76,191 to 88,734 cells, and the
+best run reached -277.5 ps, the last -289 ps, against -230 ps for the RTL it
+started from on the same floorplan. Repair stopped early in every run
+(RSZ-9960, a target out of reach) because port registers that drive their pins
+with no logic still missed by 180 to 290 ps: they were placed far from the
+pins. The register stage was therefore not adopted, and the committed RTL
+keeps a hit latency of 8 (R2 and R3 in the review table).
+
+What the runs point to:
+
+- Port registers need placement regions in the south port strip next to
+  their pins, and the input registers too.
+- ``rst_n`` reaches the four port registers in the cycle it falls, because no
+  port may accept a transfer while the logic behind it is in reset. The pin
+  is on the west edge, about 600 um from them, against a 357 ps budget. The
+  budget or the pin's place must change.
+- ``lkp_key`` to the ``clk_en`` registers spends the 286 ps budget, about
+  180 ps over the south row, and about 225 ps of hash and decode, leaving
+  nothing for the wire to the register. The hash in the input cycle (D10) only
+  fits with the registers right at the lookup pins.
 
 Open
 ----

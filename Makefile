@@ -41,15 +41,20 @@ define stamp
 @if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
-# bench_field LEVEL, top|files|timescale|runs: the bench's settings in designs/LEVEL.json;
+# A level's design description: design.json for the top, designs/LEVEL.json for
+# a partition.
+design_file = $(if $(filter jesolo_ec,$(1)),design.json,designs/$(1).json)
+
+# bench_field LEVEL, top|files|timescale|runs: the bench's settings in the level's
+# design description;
 # each run gets the first clock's period last, as sign-off gives it.
 bench_field = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
   period = "+period_ns=%s" % d["clocks"][0]["period_ns"]; \
   print({"top": b["top"], "files": " ".join(dict.fromkeys(d["files"] + b["files"])), \
   "timescale": b.get("timescale") or "1ns/1ps", \
-  "runs": "\n".join(run + " " + period for run in b["plusargs"])}[sys.argv[2]])' designs/$(1).json $(2)
+  "runs": "\n".join(run + " " + period for run in b["plusargs"])}[sys.argv[2]])' $(call design_file,$(1)) $(2)
 
-design_json = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' designs/$(1).json
+design_json = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' $(call design_file,$(1))
 
 # LEVELS
 # A level's make include sets NAME_SHORT, NAME_FILES, NAME_SDC, NAME_MACROS,
@@ -87,7 +92,7 @@ views-$$($(1)_SHORT): $$($(1)_DIR)/$(1).lef
 
 # SYNTHESIS
 $$($(1)_DIR)/1_synth.inputs: FORCE
-	@test -n "$$($(1)_FILES)" || { echo "no source files for $(1): designs/$(1).json gives none"; exit 1; }
+	@test -n "$$($(1)_FILES)" || { echo "no source files for $(1): $(call design_file,$(1)) gives none"; exit 1; }
 	$$(call stamp,$$@,$$($(1)_FILES) $$($(1)_SDC) $$(SYNTH_SCRIPT) tools/tools.mk $$(call kit_cell_libs,SS) $$($(1)_MACRO_LIBS) $$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $$($(1)_MACRO_LEFS),$$(SYNTH_DONT_USE) $$($(1)_BLACKBOXES))
 
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.inputs

@@ -78,9 +78,11 @@ Pin order
 Lookup, response and both fill links lie in the middle 300 um of the south
 edge, the pooling unit's pins west of the middle and the NoC port's east of
 it, on every second M7 track. The data buses are interleaved by sector, so
-byte ``b`` of all four sectors lie side by side. AXI4-Lite, clocks, resets
-and test pins are on the west edge at the spine's end, on M6. The full order
-is listed in `pin_order.rst <pin_order.rst>`__.
+byte ``b`` of all four sectors lie side by side. The core reset ``rst_n`` lies
+between the two groups, beside the pooling unit and the NoC port that share
+it. AXI4-Lite, the clocks, ``aresetn`` and the test pins are on the west edge
+at the spine's end, on M6. The full order is listed in
+`pin_order.rst <pin_order.rst>`__.
 
 Power
 =====

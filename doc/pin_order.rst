@@ -15,9 +15,19 @@ of the south row. The lookup pins end the pooling unit's group at the die's
 middle, because the slices' enable registers sit behind them and must reach
 the western and the eastern slices alike.
 
-AXI4-Lite, clocks, resets and test pins lie on the west edge at the spine's
-end, on M6, 0.384 um apart, with ``clk`` at the middle of the spine. The
-script ``flow/jesolo_ec/pins.tcl`` places every pin in the order below.
+The core reset ``rst_n`` stands alone on the M7 track nearest the die's middle,
+in the gap between the two groups. It is neither an AXI4-Lite pin nor a clock,
+and the pooling unit and the NoC port share it with the block. Its budget of
+357 ps must reach the port registers of both groups (``lkp_ready``,
+``rsp_valid``, ``frq_valid`` and ``frt_credit``) in the cycle in which it falls,
+because no port may take a transfer while the logic behind it is in reset.
+From the west edge that wire was about 600 um long. From the middle of the
+south edge it crosses the south row beside the port pins.
+
+AXI4-Lite, the clocks, ``aresetn`` and the test pins lie on the west edge at
+the spine's end, on M6, 0.384 um apart, with ``clk`` at the middle of the
+spine. The script ``flow/jesolo_ec/pins.tcl`` places every pin in the order
+below.
 
 Each 1,024-bit bus is interleaved by sector. For byte ``b`` of the row, the
 eight bits of sector 0 come first, then those of sectors 1, 2 and 3, so bit
@@ -70,9 +80,9 @@ upwards, and a four-bit sector mask from sector 0 to sector 3.
      - Pins
    * - 0 to 33
      - ``scan_in[0:16]``, ``scan_out[0:16]``
-   * - 34 to 39
-     - ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``aclk``, ``aresetn``
-   * - 40 to 145
+   * - 34 to 38
+     - ``scan_en``, ``test_mode``, ``clk``, ``aclk``, ``aresetn``
+   * - 39 to 144
      - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[0:11]``, ``axi_wvalid``, ``axi_wready``,
        ``axi_wdata[0:31]``, ``axi_wstrb[0:3]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[0:1]``,
        ``axi_arvalid``, ``axi_arready``, ``axi_araddr[0:11]``, ``axi_rvalid``, ``axi_rready``,

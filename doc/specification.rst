@@ -377,6 +377,17 @@ asynchronous reset.
   low until the sweep has ended.
 - ``aresetn`` resets only the AXI4-Lite slave and the registers in the ``aclk``
   domain.
+- ``rst_n`` also clears the four port registers ``lkp_ready``, ``rsp_valid``,
+  ``frq_valid`` and ``frt_credit`` at the edge at which it is first sampled
+  low, so that no port takes a transfer while the logic behind it is in reset.
+  Those registers drive pins on the south edge, and the pooling unit and the
+  NoC port that share the reset abut that edge too. The requirements place
+  only AXI4-Lite and the clocks on the west edge, so we place the ``rst_n`` pin
+  on the south edge between the pooling unit's and the NoC port's pins. On the
+  west edge it stood about 600 um from those registers, which its 357 ps
+  budget cannot cross in the same cycle. From the south edge it reaches them
+  like the port pins beside it, over the south row and along the spine's
+  middle.
 
 What each reset alone does at the ports is given in
 `interface.rst <interface.rst>`__.
@@ -438,8 +449,9 @@ Top
   pooling unit on one side and NoC port on the other, in the order of
   `pin_order.rst <pin_order.rst>`__. They reach the spine on M7 over the two
   middle slices of the south row. A 10 um strip along the south edge holds the
-  port buffers. AXI4-Lite, clock, reset and test pins are on the west edge at
-  the spine's end.
+  port buffers. ``rst_n`` lies between the two groups of pins. AXI4-Lite, the
+  clocks, ``aresetn`` and the test pins are on the west edge at the spine's
+  end.
 - Bumps lie on a 50 um grid, VDD and VSS alternating.
 
 Sizes and margins

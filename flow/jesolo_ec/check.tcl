@@ -101,8 +101,8 @@ foreach inst [$block getInsts] {
 puts "cells $cells, outside the spine and the port strip $strays"
 
 # PINS
-# Port-side pins on M7 in the middle 300 um of the south edge, the others on M6
-# on the west edge.
+# Port-side pins and the core reset on M7 in the middle 300 um of the south
+# edge, the others on M6 on the west edge.
 set south_left [expr {$die_middle_x - round(150.0 * $dbu)}]
 set south_right [expr {$die_middle_x + round(150.0 * $dbu)}]
 foreach bterm [$block getBTerms] {
@@ -110,7 +110,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
-  set south [regexp {^(lkp|rsp|frq|frt)_} $name]
+  set south [regexp {^(lkp|rsp|frq|frt)_|^rst_n$} $name]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]

@@ -33,13 +33,13 @@ set noc_pins [concat \
   [interleaved_bits frt_data] \
   [ordered_bits {frt_valid frt_credit frt_tag frt_mask frq_valid frq_credit frq_key frq_mask frq_tag}]]
 set west_pins [ordered_bits {
-  scan_in scan_out scan_en test_mode rst_n clk aclk aresetn
+  scan_in scan_out scan_en test_mode clk aclk aresetn
   axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata axi_wstrb axi_bvalid axi_bready axi_bresp
   axi_arvalid axi_arready axi_araddr axi_rvalid axi_rready axi_rdata axi_rresp
 }]
 
 # Every signal port must be placed exactly once.
-set placed [concat $pooling_pins $noc_pins $west_pins]
+set placed [concat $pooling_pins rst_n $noc_pins $west_pins]
 set ports {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
@@ -64,6 +64,12 @@ foreach pin $pooling_pins {
   set x [expr {$x + $south_pitch}]
 }
 puts "pooling pins from [format %.3f [expr {$x - [llength $pooling_pins] * $south_pitch}]] to [format %.3f $x] um"
+
+# The core reset is shared with the pooling unit and the NoC port, and reaches
+# the port registers of both groups in the cycle in which it falls, so its pin
+# sits between the two groups.
+set reset_track [expr {int(round(($middle - $m7_offset) / $m7_pitch))}]
+place_pin -pin_name rst_n -layer M7 -location [list [expr {$m7_offset + $reset_track * $m7_pitch}] 0.25] -pin_size {0.032 0.5}
 set first_track [expr {int(ceil(($middle + 3.0 - $m7_offset) / $m7_pitch))}]
 set x [expr {$m7_offset + $first_track * $m7_pitch}]
 foreach pin $noc_pins {

@@ -5,6 +5,7 @@ source flow/jesolo_ec/threshold.tcl
 read_db $::env(FLOW_DIR)/2_floorplan.odb
 top_settings
 top_layers
+run_hook top_place
 
 # FIRST PLACEMENT AND SCAN CHAINS
 # The spine is sized for its east-west wiring rather than its cells, so the

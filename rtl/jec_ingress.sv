@@ -46,7 +46,7 @@ module jec_ingress
   input  logic [SECTORS-1:0] op_valids,
   input  logic [ID_BITS-1:0] op_id,
   input  logic [SLOT_BITS-1:0] op_slot,
-  output logic op_enter,
+  output logic op_entered,
 
   // NEW LOOKUP BUS, ONE COPY PER HALF
   output logic [NUM_SLICES-1:0] new_go,
@@ -273,6 +273,7 @@ module jec_ingress
   logic [NUM_SLICES-1:0] op_conflict;
   logic op_bank_room;
   logic op_ready;
+  logic op_enter;
   logic lookup_conflict;
   logic [NUM_SLICES-1:0] ready_onehot;
 
@@ -413,8 +414,10 @@ module jec_ingress
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       trk_go <= '0;
+      op_entered <= 1'b0;
     end else begin
       trk_go <= ready_onehot & ~{NUM_SLICES{lookup_conflict}};
+      op_entered <= op_enter;
     end
   end
 

@@ -45,7 +45,7 @@ module jec_tracker
   output logic [SECTORS-1:0] op_valids,
   output logic [ID_BITS-1:0] op_id,
   output logic [SLOT_BITS-1:0] op_slot,
-  input  logic op_enter,
+  input  logic op_entered,
 
   // FILL BUS
   input  logic fill_go,
@@ -145,7 +145,10 @@ module jec_tracker
   logic [WAY_BITS-1:0] a_way;
   logic [SECTORS-1:0] a_valids;
   logic a_all_pinned;
-  logic [5:0] a_table;
+  logic [TABLES-1:0] a_table;       // one-hot
+  logic [SECTORS-1:0] a_hot;
+  logic a_set_as_b;      // key of stage B, which stage A held one edge ago
+  logic a_tag_as_b;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -167,7 +170,9 @@ module jec_tracker
       a_way <= head_way;
       a_valids <= head_valids;
       a_all_pinned <= head_all_pinned;
-      a_table <= head_tag[TAG_BITS-1 -: 6];
+      a_table <= TABLES'(1) << head_tag[TAG_BITS-1 -: 6];
+      a_set_as_b <= (head_slice == a_slice) && (head_set == a_set);
+      a_tag_as_b <= head_tag == a_tag;
     end
   end
 
@@ -195,9 +200,11 @@ module jec_tracker
   logic [ROW_ENTRIES-1:0] row_idle;
   logic [ROW_ENTRIES-1:0] way_busy;
   logic [ROW_ENTRIES-1:0] giver_match;
+  logic [ROW_ENTRIES-1:0] row_same_set;
   logic [ROW_ENTRIES-1:0][SLICE_BITS-1:0] row_slice;
   logic [ROW_ENTRIES-1:0][SET_BITS-1:0] row_set;
   logic [ROW_ENTRIES-1:0][TAG_BITS-1:0] row_tag;
+  logic [ROW_ENTRIES-1:0][1:0] row_key_low;
   logic [ROW_ENTRIES-1:0][WAY_BITS-1:0] row_way;
   logic [ROW_ENTRIES-1:0][SECTORS-1:0] row_valids;
   logic [ROW_ENTRIES-1:0][SECTORS-1:0] row_inflight;
@@ -248,21 +255,20 @@ module jec_tracker
   logic [ROW_ENTRIES-1:0] offered_receiver;
   logic [WAIT_SLOTS-1:0] a_slot_onehot;
 
-  assign a_forward = b_valid && row_allocate && (b_slice == a_slice) && (b_set == a_set) && (b_tag == a_tag);
+  assign a_forward = b_valid && row_allocate && a_set_as_b && a_tag_as_b;
   assign a_row = a_forward ? row_free_onehot : row_match;
   assign b_handover_row = (b_valid && b_handover) ? b_row : '0;
   assign b_sleep_row = (b_miss && b_waiting_row) ? b_row : '0;
 
   always_comb begin
     for (int index = 0; index < ROW_ENTRIES; index++) begin
-      a_key_rows[index] = need_way[index] && (row_slice[index] == a_slice) && (row_set[index] == a_set);
+      a_key_rows[index] = need_way[index] && row_same_set[index];
     end
     a_slot_onehot = '0;
     a_slot_onehot[a_slot] = 1'b1;
   end
 
-  assign a_set_waits = (|a_key_rows) || (b_valid && row_allocate && row_allocate_need_way && (b_slice == a_slice)
-                                          && (b_set == a_set));
+  assign a_set_waits = (|a_key_rows) || (b_valid && row_allocate && row_allocate_need_way && a_set_as_b);
   assign a_handover = (a_kind == RPT_FILL) && (|(a_row & way_busy & ~b_handover_row));
   assign a_retire_row = (a_kind == RPT_UNPIN) ? (a_row & giving) : (a_handover ? giver_match : '0);
   assign a_wake_candidates = a_key_rows & (~woken | b_sleep_row) & ~(b_valid ? b_wake_row : '0) & ~offered_receiver;
@@ -287,12 +293,21 @@ module jec_tracker
       b_way <= a_way;
       b_valids <= a_valids;
       b_all_pinned <= a_all_pinned;
-      b_hot <= hot_masks[a_table*SECTORS +: SECTORS];
+      b_hot <= a_hot;
       b_row <= a_row;
       b_set_waits <= a_set_waits;
       b_handover <= a_handover;
       b_retire_row <= a_retire_row;
       b_wake_row <= ((a_kind == RPT_UNPIN) || (a_kind == RPT_RELEASE)) ? a_wake_oldest : '0;
+    end
+  end
+
+  // The hot mask of the report's table is picked by a one-hot select, an AND-OR of the
+  // 64 masks, as the report moves into stage B.
+  always_comb begin
+    a_hot = '0;
+    for (int table_index = 0; table_index < TABLES; table_index++) begin
+      a_hot = a_hot | (a_table[table_index] ? hot_masks[table_index*SECTORS +: SECTORS] : '0);
     end
   end
 
@@ -392,12 +407,14 @@ module jec_tracker
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .test_enable       (test_enable),
-    .match_slice       (a_slice),
-    .match_set         (a_set),
-    .match_tag         (a_tag),
+    .next_load         (head_valid),
+    .next_slice        (head_slice),
+    .next_set          (head_set),
+    .next_tag          (head_tag),
     .match_way         (a_way),
     .match             (row_match),
     .giver_match       (giver_match),
+    .same_set          (row_same_set),
     .allocate          (row_allocate),
     .allocate_need_way (row_allocate_need_way),
     .allocate_slice    (b_slice),
@@ -435,6 +452,7 @@ module jec_tracker
     .row_slice         (row_slice),
     .row_set           (row_set),
     .row_tag           (row_tag),
+    .row_key_low       (row_key_low),
     .row_way           (row_way),
     .row_valids        (row_valids),
     .row_inflight      (row_inflight),
@@ -637,22 +655,20 @@ module jec_tracker
     .op_valids        (op_valids),
     .op_id            (op_id),
     .op_slot          (op_slot),
-    .op_enter         (op_enter),
+    .entered          (op_entered),
     .guard_request    (guard_request),
     .idle             (picker_idle)
   );
 
   // FILL REQUESTS
-  jec_tracker_fetch #(
-    .SLICE_BITS (SLICE_BITS)
-  ) u_fetch (
+  jec_tracker_fetch u_fetch (
     .clk         (clk),
     .rst_n       (rst_n),
     .core_rst_n  (core_rst_n),
     .send_ready  (send_ready),
-    .row_slice   (row_slice),
     .row_set     (row_set),
     .row_tag     (row_tag),
+    .row_key_low (row_key_low),
     .row_wanted  (row_wanted),
     .send_rows   (send_rows),
     .frq_valid   (frq_valid),

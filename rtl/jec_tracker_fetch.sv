@@ -1,18 +1,16 @@
 // Fill request link: picks a row with sectors wanted and no transfer out, and sends one request per credit.
 module jec_tracker_fetch
   import jec_pkg::*;
-#(
-  parameter int SLICE_BITS = 3
-) (
+(
   input  logic clk,
   input  logic rst_n,
   input  logic core_rst_n,
 
   // ROWS
   input  logic [ROW_ENTRIES-1:0] send_ready,
-  input  logic [ROW_ENTRIES-1:0][SLICE_BITS-1:0] row_slice,
   input  logic [ROW_ENTRIES-1:0][SET_BITS-1:0] row_set,
   input  logic [ROW_ENTRIES-1:0][TAG_BITS-1:0] row_tag,
+  input  logic [ROW_ENTRIES-1:0][1:0] row_key_low,
   input  logic [ROW_ENTRIES-1:0][SECTORS-1:0] row_wanted,
   output logic [ROW_ENTRIES-1:0] send_rows,
 
@@ -93,7 +91,7 @@ module jec_tracker_fetch
 
   always_ff @(posedge clk) begin
     if (sent) begin
-      frq_key <= key_of(3'(row_slice[sent_index]), row_tag[sent_index], row_set[sent_index], SLICE_BITS);
+      frq_key <= {row_tag[sent_index], row_set[sent_index], row_key_low[sent_index]};
       frq_mask <= sent_mask;
       frq_tag <= FETCH_BITS'(sent_index);
     end

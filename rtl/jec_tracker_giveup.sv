@@ -219,15 +219,16 @@ module jec_tracker_giveup
   assign offer_set = key_set;
   assign offer_way = way;
 
-  always_comb begin
-    if (handover) begin
-      offer_code = OP_FILL;
-      offer_tag = receiver_tag;
-    end else begin
-      offer_code = from_slot ? OP_RELEASE : OP_UNPIN;
-      offer_tag = row_tag[row];
+  // The tag is taken from the row table in the cycle of the check, so the offer leaves
+  // from registers. Neither row changes its key while the offer stands: the giving row
+  // is idle and the receiving row waits for this way.
+  always_ff @(posedge clk) begin
+    if (stage == CHECKING) begin
+      offer_tag <= handover ? receiver_tag : row_tag[row];
     end
   end
+
+  assign offer_code = handover ? OP_FILL : (from_slot ? OP_RELEASE : OP_UNPIN);
 
   assign offered_receiver = (((stage == CHECKING) || (stage == OFFERING)) && handover) ? receiver_onehot : '0;
   assign give_up = (offer_taken && !from_slot) ? row_onehot : '0;

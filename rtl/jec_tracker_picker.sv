@@ -61,7 +61,7 @@ module jec_tracker_picker
   output logic [SECTORS-1:0] op_valids,
   output logic [ID_BITS-1:0] op_id,
   output logic [SLOT_BITS-1:0] op_slot,
-  input  logic op_enter,
+  input  logic entered,
   output logic guard_request,
   output logic idle
 );
@@ -238,7 +238,6 @@ module jec_tracker_picker
   logic read_pointer;
   logic write_pointer;
   logic pick_any;
-  logic entered;
   logic head_pointer;
   logic [1:0] queue_left;
 
@@ -260,14 +259,6 @@ module jec_tracker_picker
     end
 
     assign queue[index] = stored;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      entered <= 1'b0;
-    end else begin
-      entered <= op_enter;
-    end
   end
 
   assign head_pointer = read_pointer ^ entered;
@@ -292,22 +283,27 @@ module jec_tracker_picker
 
   // STARVATION GUARD
   // The head op asks for a cycle without a new lookup once it has waited GUARD_CYCLES - 1
-  // cycles, so it enters at the latest in the cycle after that.
+  // cycles, so it enters at the latest in the cycle after that. The count restarts from the
+  // registered entry, because the entry itself depends on the lookup at the port.
   logic [4:0] wait_count;
+  logic [4:0] waited;
+
+  assign waited = entered ? '0 : wait_count;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n || !op_valid || op_enter) begin
+    if (!core_rst_n || !op_valid) begin
       wait_count <= '0;
-    end else if (wait_count != 5'(GUARD_CYCLES - 1)) begin
-      wait_count <= wait_count + 5'd1;
+    end else if (waited != 5'(GUARD_CYCLES - 1)) begin
+      wait_count <= waited + 5'd1;
+    end else begin
+      wait_count <= waited;
     end
   end
 
-  assign guard_request = op_valid && (wait_count == 5'(GUARD_CYCLES - 1));
+  assign guard_request = op_valid && (waited == 5'(GUARD_CYCLES - 1));
   assign idle = (queue_left == '0) && !replay_offer;
 
   // ASSERTIONS
-  entry_needs_op: assert property (@(posedge clk) disable iff (!core_rst_n) op_enter |-> op_valid);
   replay_offer_ready: assert property (@(posedge clk) disable iff (!core_rst_n)
     replay_offer |-> replay_ready[replay_offer_slot] && !owed[replay_offer_slot]);
 

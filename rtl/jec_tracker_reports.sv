@@ -167,13 +167,53 @@ module jec_tracker_reports
   assign backlog = 6'(count) + 6'(capture_valid[0]) + 6'(capture_valid[1]);
 
   // HEAD
+  // The entry that is oldest after each edge is held in a register of its own, so the
+  // tracker compares the head with its row table straight from flops. With at most one
+  // entry left, the next head is the first report captured now. Otherwise it is the
+  // entry after the present head, whose index and the queue's fill are kept in flops.
+  logic [POINTER_BITS-1:0] after_pointer;
+  logic few;
+  logic [WIDTH-1:0] next_head;
+  logic [WIDTH-1:0] head;
+  logic head_clk;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      after_pointer <= POINTER_BITS'(1);
+      few <= 1'b1;
+    end else begin
+      after_pointer <= read_pointer + POINTER_BITS'(pop) + POINTER_BITS'(1);
+      few <= count + 5'(capture_valid[0]) + 5'(capture_valid[1]) - 5'(pop) <= 5'd1;
+    end
+  end
+
+  always_comb begin
+    if (few) begin
+      next_head = capture_valid[0] ? capture[0] : capture[1];
+    end else begin
+      next_head = entries[after_pointer];
+    end
+  end
+
+  jec_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (pop || (|capture_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= next_head;
+  end
+
   assign head_valid = pop;
   assign {head_slice, head_kind, head_id, head_slot, head_mask, head_set, head_tag, head_way, head_valids,
-          head_all_pinned} = entries[read_pointer];
+          head_all_pinned} = head;
 
   // ASSERTIONS
   report_queue_never_overflows: assert property (@(posedge clk) disable iff (!core_rst_n)
     5'(count) + 5'(capture_valid[0]) + 5'(capture_valid[1]) <= 5'(DEPTH) + 5'(pop));
+  head_is_oldest: assert property (@(posedge clk) disable iff (!core_rst_n) pop |-> head == entries[read_pointer]);
   report_per_bus: assert property (@(posedge clk) disable iff (!core_rst_n || slices_in_reset)
     ((rpt_valid & ~(report_new_select | report_tracker_select)) == '0));
 

@@ -8,13 +8,17 @@ module jec_tracker_rows
   input  logic core_rst_n,
   input  logic test_enable,
 
+  // KEY OF THE REPORT THAT ENTERS STAGE A AT THE NEXT EDGE
+  input  logic next_load,
+  input  logic [SLICE_BITS-1:0] next_slice,
+  input  logic [SET_BITS-1:0] next_set,
+  input  logic [TAG_BITS-1:0] next_tag,
+
   // MATCH OF THE REPORT IN STAGE A
-  input  logic [SLICE_BITS-1:0] match_slice,
-  input  logic [SET_BITS-1:0] match_set,
-  input  logic [TAG_BITS-1:0] match_tag,
   input  logic [WAY_BITS-1:0] match_way,
   output logic [ROW_ENTRIES-1:0] match,
   output logic [ROW_ENTRIES-1:0] giver_match,
+  output logic [ROW_ENTRIES-1:0] same_set,
 
   // ALLOCATION BY THE REPORT IN STAGE B
   input  logic allocate,
@@ -62,6 +66,7 @@ module jec_tracker_rows
   output logic [ROW_ENTRIES-1:0][SLICE_BITS-1:0] row_slice,
   output logic [ROW_ENTRIES-1:0][SET_BITS-1:0] row_set,
   output logic [ROW_ENTRIES-1:0][TAG_BITS-1:0] row_tag,
+  output logic [ROW_ENTRIES-1:0][1:0] row_key_low,
   output logic [ROW_ENTRIES-1:0][WAY_BITS-1:0] row_way,
   output logic [ROW_ENTRIES-1:0][SECTORS-1:0] row_valids,
   output logic [ROW_ENTRIES-1:0][SECTORS-1:0] row_inflight,
@@ -80,17 +85,39 @@ module jec_tracker_rows
   logic [ROW_ENTRIES-1:0] retired_free;
   logic [ROW_ENTRIES-1:0] replayed_free;
 
+  // KEY COMPARE
+  // The report's key is compared with every row while the report is still the queue head,
+  // so stage A starts from registered results. A row that allocates at the same edge is
+  // compared with the key that it takes.
+  logic [ROW_ENTRIES-1:0] same_tag;
+  logic allocate_same_set;
+  logic allocate_same_tag;
+
+  assign allocate_same_set = (allocate_slice == next_slice) && (allocate_set == next_set);
+  assign allocate_same_tag = allocate_tag == next_tag;
+
+  always_ff @(posedge clk) begin
+    if (next_load) begin
+      for (int index = 0; index < ROW_ENTRIES; index++) begin
+        if (allocate && free_onehot[index]) begin
+          same_set[index] <= allocate_same_set;
+          same_tag[index] <= allocate_same_tag;
+        end else begin
+          same_set[index] <= (row_slice[index] == next_slice) && (row_set[index] == next_set);
+          same_tag[index] <= row_tag[index] == next_tag;
+        end
+      end
+    end
+  end
+
   // MATCH
   // Retiring entries keep their key only for the replays of their held lookups. The row that
   // gave its way by hand-over is found by its way, which no other row holds until the
   // hand-over's marker returns.
   always_comb begin
     for (int index = 0; index < ROW_ENTRIES; index++) begin
-      logic same_set;
-      same_set = (row_slice[index] == match_slice) && (row_set[index] == match_set);
-      match[index] = (state[index] != FREE) && (state[index] != RETIRING) && same_set
-                  && (row_tag[index] == match_tag);
-      giver_match[index] = (state[index] == GIVING) && same_set && (row_way[index] == match_way);
+      match[index] = (state[index] != FREE) && (state[index] != RETIRING) && same_set[index] && same_tag[index];
+      giver_match[index] = (state[index] == GIVING) && same_set[index] && (row_way[index] == match_way);
     end
   end
 
@@ -161,6 +188,7 @@ module jec_tracker_rows
     logic [SLICE_BITS-1:0] stored_slice;
     logic [SET_BITS-1:0] stored_set;
     logic [TAG_BITS-1:0] stored_tag;
+    logic [1:0] stored_key_low;
     logic [WAY_BITS-1:0] stored_way;
     logic [SECTORS-1:0] stored_valids;
     logic [SECTORS-1:0] stored_inflight;
@@ -189,10 +217,13 @@ module jec_tracker_rows
       .gated_clk   (key_clk)
     );
 
+    // The row's key bits 1:0 are kept beside the slice, so that a fill request copies its
+    // key from the table without the fold.
     always_ff @(posedge key_clk) begin
       stored_slice <= allocate_slice;
       stored_set <= allocate_set;
       stored_tag <= allocate_tag;
+      stored_key_low <= key_of(3'(allocate_slice), allocate_tag, allocate_set, SLICE_BITS)[1:0];
     end
 
     // FIELDS
@@ -240,6 +271,7 @@ module jec_tracker_rows
     assign row_slice[index] = stored_slice;
     assign row_set[index] = stored_set;
     assign row_tag[index] = stored_tag;
+    assign row_key_low[index] = stored_key_low;
     assign row_way[index] = stored_way;
     assign row_valids[index] = stored_valids;
     assign row_inflight[index] = stored_inflight;

@@ -230,7 +230,7 @@ module jesolo_ec
   logic [SECTORS-1:0] op_valids;
   logic [ID_BITS-1:0] op_id;
   logic [SLOT_BITS-1:0] op_slot;
-  logic op_enter;
+  logic op_entered;
   logic [NUM_SLICES-1:0] report_new_select;
   logic [NUM_SLICES-1:0] report_tracker_select;
   logic [NUM_SLICES-1:0] response_select_early;
@@ -276,7 +276,7 @@ module jesolo_ec
     .op_valids             (op_valids),
     .op_id                 (op_id),
     .op_slot               (op_slot),
-    .op_enter              (op_enter),
+    .op_entered            (op_entered),
     .new_go                (new_go),
     .new_set               (new_set),
     .new_tag               (new_tag),
@@ -387,7 +387,7 @@ module jesolo_ec
     .op_valids             (op_valids),
     .op_id                 (op_id),
     .op_slot               (op_slot),
-    .op_enter              (op_enter),
+    .op_entered            (op_entered),
     .fill_go               (trk_fill),
     .fill_data             (fill_data),
     .guard_request         (guard_request),
@@ -412,6 +412,16 @@ module jesolo_ec
     .credit_grant          (credit_grant),
     .idle                  (tracker_idle)
   );
+
+  // DRAIN
+  // The drain state is gathered from the whole spine, so it is registered before the
+  // sequencer reads it. A lookup may still be taken in the cycle after lkp_ready is seen
+  // high, so the registered state counts as drained only when lkp_ready was low.
+  logic drained;
+
+  always_ff @(posedge clk) begin
+    drained <= slots_idle && banks_idle && slices_quiet && tracker_idle && !lkp_ready;
+  end
 
   // CORE CONTROL
   logic sweep_request;
@@ -449,7 +459,7 @@ module jesolo_ec
     .slices_in_reset     (slices_in_reset),
     .sweep_request       (sweep_request),
     .bist_request        (bist_request),
-    .drained             (slots_idle && banks_idle && slices_quiet && tracker_idle),
+    .drained             (drained),
     .slice_busy          (busy_seen),
     .slice_bist_done     (bist_done_seen),
     .slice_bist_fail     (bist_fail_seen),

@@ -193,7 +193,9 @@ The fill tracker at the top owns every fetch. It holds:
   of the row's last op has returned.
 - 64 waiting slots, one per lookup that is accepted and not yet answered.
 - a report queue of 16 entries between the slices and the tracker.
-- two fill-return buffers.
+- two fill-return buffers. The front buffer, which drives the fill data into
+  the slices, holds its data once for each half of the spine, so each copy
+  reaches the fill pins of four slices.
 
 Reports are handled one a cycle, in the order in which each slice sent them.
 

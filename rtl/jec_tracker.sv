@@ -49,7 +49,7 @@ module jec_tracker
 
   // FILL BUS
   input  logic fill_go,
-  output logic [ROW_BITS-1:0] fill_data,
+  output logic [1:0][ROW_BITS-1:0] fill_data,
 
   // ADMISSION STATE
   output logic guard_request,

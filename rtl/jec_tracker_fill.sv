@@ -23,7 +23,7 @@ module jec_tracker_fill
 
   // FILL BUS
   input  logic fill_go,
-  output logic [ROW_BITS-1:0] fill_data,
+  output logic [1:0][ROW_BITS-1:0] fill_data,
   output logic idle
 );
 
@@ -60,6 +60,8 @@ module jec_tracker_fill
   end
 
   // FRONT BUFFER
+  // The front buffer's data is held once for each half of the spine, so that each copy
+  // drives the fill data pins of four slices.
   logic front_clk;
 
   jec_clock_gate u_front_gate (
@@ -70,9 +72,23 @@ module jec_tracker_fill
   );
 
   always_ff @(posedge front_clk) begin
-    fill_data <= back_data;
     ready_tag <= back_tag;
     ready_mask <= back_mask;
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_front
+    logic half_clk;
+
+    jec_clock_gate u_half_gate (
+      .clk         (clk),
+      .enable      (move),
+      .test_enable (test_enable),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      fill_data[half] <= back_data;
+    end
   end
 
   // STATE

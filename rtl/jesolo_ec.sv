@@ -104,7 +104,7 @@ module jesolo_ec
   logic [1:0][ID_BITS-1:0] trk_id;
   logic [1:0][SLOT_BITS-1:0] trk_slot;
   logic trk_fill;
-  logic [ROW_BITS-1:0] fill_data;
+  logic [1:0][ROW_BITS-1:0] fill_data;
 
   logic [NUM_SLICES-1:0] slice_rsp_valid;
   logic [NUM_SLICES-1:0][ID_BITS-1:0] slice_rsp_id;
@@ -178,7 +178,7 @@ module jesolo_ec
       .trk_valids     (trk_valids[HALF]),
       .trk_id         (trk_id[HALF]),
       .trk_slot       (trk_slot[HALF]),
-      .fill_data      (fill_data),
+      .fill_data      (fill_data[HALF]),
       .rsp_valid      (slice_rsp_valid[slice]),
       .rsp_id         (slice_rsp_id[slice]),
       .rsp_mask       (slice_rsp_mask[slice]),

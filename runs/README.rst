@@ -130,3 +130,47 @@ reached yet. Records of the runs that decided something are beside this file.
      - not run
      - not recorded (88,734 cells)
      - ``jesolo_ec_place.rst``
+   * - T8
+     - jesolo_ec
+     - commit b9ef1f6
+     - placement
+     - -360.1
+     - -605.7
+     - not run
+     - not run
+     - not run
+     - not recorded (75,797 cells)
+     - ``jesolo_ec_place.rst``
+   * - T9
+     - jesolo_ec
+     - trial 13:55, port register bands
+     - placement
+     - -304.3
+     - -355.6
+     - not run
+     - not run
+     - not run
+     - not recorded (77,583 cells)
+     - ``jesolo_ec_place.rst``
+   * - T10
+     - jesolo_ec
+     - trial 14:57, port register bands
+     - placement
+     - -336.6
+     - -237.4
+     - not run
+     - not run
+     - not run
+     - not recorded (78,621 cells)
+     - ``jesolo_ec_place.rst``
+   * - T11
+     - jesolo_ec
+     - commit 83d5446
+     - placement
+     - -231.5
+     - -134.2
+     - not run
+     - not run
+     - not run
+     - 250,505 (74% of the core, slices included; 78,621 cells)
+     - ``jesolo_ec_place.rst``

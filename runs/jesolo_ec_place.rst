@@ -43,6 +43,24 @@ Before and after
      - trial rework of the committed RTL, not adopted
      - -289
      - -315
+   * - T8
+     - commit b9ef1f6, as T6
+     - -360.1
+     - -605.7
+   * - T9
+     - repair settings, ``rst_n`` on the south edge, port registers in bands
+       of the spine above their pins, trial RTL of 13:55
+     - -304.3
+     - -355.6
+   * - T10
+     - as T11, with the port register bands
+     - -336.6
+     - -237.4
+   * - T11
+     - commit 83d5446: repair settings, ``rst_n`` on the south edge, tracker
+       stages, fill data per half
+     - -231.5
+     - -134.2
 
 Paths, cause and fix
 --------------------
@@ -102,13 +120,110 @@ What the runs point to:
   nothing for the wire to the register. The hash in the input cycle (D10) only
   fits with the registers right at the lookup pins.
 
+Repair, reset pin and tracker stages (T8 to T11)
+------------------------------------------------
+
+T8 repeated T6 to the picosecond, so runs at four threads repeat exactly.
+Its repair stopped early, judging further steps not worth their area, while
+about 62,000 um2 of the spine (2.7 times the cell area) was free, and 6,813
+ends still missed. Most of the misses were long wires driven by
+small buffers, at 1.0 to 1.3 ns a millimetre. A placement hook (see
+``tools/``) now lets repair spend area on speed and close the ends within
+reach. On the T8 netlist alone that gave -224 ps and -122 ns, and repair
+took 9 minutes in place of 1.
+
+The fill data broadcast was the largest group in T8 (2,790 ends, -181 ns).
+The front fill buffer now keeps one copy of its data for each half, so each
+copy drives four slices.
+
+The tracker's worst path ran from the row table's keys through the 32-way
+key compare, the wake candidates and the age matrix into the wake select
+(-360 ps). The report queue now holds its oldest entry in a register of its
+own, every row compares its key with that head one edge ahead, and stage A
+reads the registered results. In T11 that path has -5.7 ps, and the report
+capture from the slices -4.5 ps. Other tracker stages lost depth the same way
+(the table's hot mask, the fill request key, the given-back way's tag, the
+starvation count), and the drain state is registered.
+
+``rst_n`` moved from the west edge to the middle of the south edge, between
+the pooling unit's and the NoC port's pins. Its paths still miss (to the slice
+reset copies -175 ps, to ``rsp_valid`` -158 ps), because the registers stand
+330 to 530 um from the pin.
+
+Two kinds of placement regions for the port registers were tried and dropped:
+
+- Port registers in the strip under the pins (T9, first tries): a region of
+  two boxes, strip and spine, was placed as its bounding box, over the south
+  row, and one box in the strip left each register driving 150 um of M7 over
+  the slices from its own output, since no buffer can stand there. The fill
+  return buffer then missed by 2.5 ns before repair.
+- Port registers in a 20 um band of the spine directly above their pins,
+  found from the netlist by query (T9, T10). With the response banks' heads
+  in the band, the heads' inputs from the far slices missed by 269 ps (-150
+  ns). Without them (T10), the run ended about 100 ps and 100 ns worse than
+  T11, which has no band.
+
+A region for every register that feeds only one half's slices, and a fence
+that kept the strip for the port buffers, were tried once (T10a) and dropped
+before repair: repair's buffers still took the strip and the fill copies'
+wires detoured through it.
+
+.. list-table:: Worst groups, T8 and T11
+   :header-rows: 1
+
+   * - Path
+     - T8 (ps)
+     - T11 (ps)
+   * - row table to wake select
+     - -360
+     - -6
+   * - slice responses to bank heads
+     - -352 (358 ends)
+     - -102
+   * - bank heads to ``rsp_data``
+     - -285 (957 ends)
+     - -232 (827 ends)
+   * - slice reports to the report capture
+     - -302
+     - -5
+   * - fill data into the slices
+     - -236 (2,790 ends)
+     - -72 (169 ends)
+   * - wake rows into the waiting slots' replay flags
+     - -322 (fill wake row)
+     - -208 (marker wake row)
+   * - ``lkp_key`` through the hash to the ingress registers
+     - -215
+     - -174
+   * - ``rst_n`` to the slice reset copies
+     - -175
+     - -175
+
+T11 synthesized to 78,621 cells (75,797 in T8), and placed at 250,505 um2
+with the slices (74% of the core). Hit latency stays 8 and the lookup rate
+96.67%. The equivalence check proved the placed netlist equal to the RTL.
+
+What the remaining misses call for:
+
+- The response path runs about 540 um from the far slices' response pins
+  through the bank heads to the response pins, in one cycle into the heads
+  and the output budget out of them. At the 1.0 to 1.3 ns a millimetre that
+  the layout reaches, the two together do not fit wherever the heads stand.
+  It needs a register between the slices and the banks, which costs a cycle
+  of hit latency (9, the limit) and a deeper bank (T7).
+- The hash of ``lkp_key`` feeds the ``clk_en`` registers and the tracker-op
+  entry. In a run with the ``clk_en`` registers at the spine's south side,
+  the input path and the path on to the slice gate of the end columns
+  together missed by 36 to 141 ps (slices 0, 1, 6 and 7), so no place of the
+  register closes both.
+
 Open
 ----
 
-The top misses the aim of -36 ps by far. The fixes that the paths call for are
-RTL work: registers on every input ahead of any logic but the hash, outputs
-straight from registers, a register between the slices and the spine's banks
-and report capture, and shallower tracker stages. The miss is listed in
+The top misses the aim of -36 ps by far (T11: -231.5 ps, -134 ns). The fixes
+that the paths call for are RTL work: a register between the slices and the
+spine's banks, inputs registered ahead of the hash, and shallower waiting-slot
+and give-up stages. The miss is listed in
 ``signoff/pending`` as ``jesolo_ec_place_wns``. Clock tree, hold, global
 routing and the fast corner were not run; a trial global route of T5 (not
 part of the flow) fitted the spine with 10 overflowing edges, with M4 at 44%

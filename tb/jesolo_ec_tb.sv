@@ -630,10 +630,13 @@ module jesolo_ec_tb;
       seed = 1;
     end
     seed_random(seed);
-    jec_macro_counts_pkg::clear_counts();
     rst_request = 1'b0;
     aresetn_request = 1'b0;
     cycles(12);
+
+    // A netlist starts from any state, and its macros may be enabled until the
+    // reset reaches their enable registers, so counting starts once it has.
+    jec_macro_counts_pkg::clear_counts();
     wait_axi_phase();
     rst_request = 1'b1;
     aresetn_request = 1'b1;

@@ -16,6 +16,11 @@ kit_cell_libs = $(foreach vt,$(KIT_VTS),\
 KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 KIT_SIM_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 KIT_CELL_LEFS := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef)
+KIT_CELL_GDS := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+KIT_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# KLayout's Python module streams the GDS.
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 # The sign-off command runs on four cores, as the flow's tools do.
 SIGNOFF_JOBS := 4
@@ -28,9 +33,10 @@ VIEWER := openroad -no_splash -no_init
 # specification allows SLVT in at most 35% of the cells.
 
 # DFFHQx4 has no scan twin, and scan flops come in only by the scan swap; the
-# layout steps may then size them.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
-SYNTH_DONT_USE := $(DONT_USE) SDF*
+# layout steps may then size them. Clock gates come only from the RTL's
+# wrappers, at the smallest size, and the layout steps size them for the tree.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* SDF*
 
 # CONTENT STAMPS
 # A stage runs again only when the contents of its inputs or its settings change:
@@ -47,9 +53,12 @@ bench_field = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b 
   period = "+period_ns=%s" % d["clocks"][0]["period_ns"]; \
   print({"top": b["top"], "files": " ".join(dict.fromkeys(d["files"] + b["files"])), \
   "timescale": b.get("timescale") or "1ns/1ps", \
-  "runs": "\n".join(run + " " + period for run in b["plusargs"])}[sys.argv[2]])' designs/$(1).json $(2)
+  "runs": "\n".join(run + " " + period for run in b["plusargs"])}[sys.argv[2]])' $(call design_file,$(1)) $(2)
 
-design_json = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' designs/$(1).json
+design_json = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' $(call design_file,$(1))
+
+# The top's design description stands at the root, as the sign-off command expects.
+design_file = $(if $(filter jesolo_ec,$(1)),design.json,designs/$(1).json)
 
 # LEVELS
 # A level's make include sets NAME_SHORT, NAME_FILES, NAME_SDC, NAME_MACROS,
@@ -61,6 +70,17 @@ include tools/tools.mk
 include flow/jec_slice/jec_slice.mk
 include flow/jesolo_ec/jesolo_ec.mk
 -include model/model.mk
+
+# pnr_stage LEVEL, STAGE, PREVIOUS STAGE, SCRIPT, SCRIPTS READ: one layout stage,
+# run again only when its inputs' contents change.
+define pnr_stage
+$$($(1)_DIR)/$(2).inputs: $$($(1)_DIR)/$(3).def FORCE
+	$$(call stamp,$$@,$$($(1)_DIR)/$(3).odb $(5) $$($(1)_FLOW_COMMON) $$($(1)_SDC),$$($(1)_ENV))
+
+$$($(1)_DIR)/$(2).def: $$($(1)_DIR)/$(2).inputs
+	@echo "$$(PNR) $$@"; $$($(1)_ENV) $$(PNR) -exit $(4) > $$($(1)_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/$(2).log; exit 1; }
+endef
 
 define flow_level
 $(1)_DIR := build/$(1)
@@ -116,12 +136,33 @@ $$($(1)_DIR)/3_place.def: $$($(1)_DIR)/3_place.inputs
 	@echo "$$(PNR) $$@"; $$($(1)_ENV) $$(PNR) -exit flow/$(1)/place.tcl > $$($(1)_DIR)/logs/3_place.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/3_place.log; exit 1; }
 
+# CLOCK TREE, ROUTING AND FINAL DATABASE
+$(1)_CTS_SCRIPTS ?= $$(wildcard flow/$(1)/setup.tcl flow/$(1)/cts.tcl)
+$(1)_ROUTE_SCRIPTS ?= $$(wildcard flow/$(1)/setup.tcl flow/$(1)/route.tcl)
+$(1)_FINAL_SCRIPTS ?= $$(wildcard flow/$(1)/setup.tcl flow/common/final.tcl)
+$$(eval $$(call pnr_stage,$(1),4_cts,3_place,flow/$(1)/cts.tcl,$$($(1)_CTS_SCRIPTS)))
+$$(eval $$(call pnr_stage,$(1),5_route,4_cts,flow/$(1)/route.tcl,$$($(1)_ROUTE_SCRIPTS)))
+$$(eval $$(call pnr_stage,$(1),6_final,5_route,flow/common/final.tcl,$$($(1)_FINAL_SCRIPTS)))
+.PHONY: check-route-$$($(1)_SHORT) cts-$$($(1)_SHORT) route-$$($(1)_SHORT) final-$$($(1)_SHORT) gds-$$($(1)_SHORT)
+cts-$$($(1)_SHORT): $$($(1)_DIR)/4_cts.def
+route-$$($(1)_SHORT): $$($(1)_DIR)/5_route.def
+final-$$($(1)_SHORT): $$($(1)_DIR)/6_final.def
+gds-$$($(1)_SHORT): $$($(1)_DIR)/6_final.gds
+
+# GDS
+# The routed DEF with the cells' layouts, streamed by the kit's layer map.
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.def flow/common/gds.py $$($(1)_MACRO_GDS)
+	@echo "gds $$@"; $$(KLAYOUT_PYTHON) flow/common/gds.py --def $$< --tech $$(KIT_LAYERS) \
+	  $$(addprefix --lef ,$$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $$($(1)_MACRO_LEFS)) \
+	  $$(addprefix --gds ,$$(KIT_CELL_GDS) $$($(1)_MACRO_GDS)) --allow-empty '^fakeram' --out $$@ \
+	  > $$($(1)_DIR)/logs/6_gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/6_gds.log; exit 1; }
+
 # VIEWS FOR THE LEVEL ABOVE
-# Written from the placed database until the level is routed.
-$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/3_place.def flow/common/views.tcl $$($(1)_SDC)
+# Written from the routed database, with extracted parasitics.
+$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/6_final.def flow/common/views.tcl $$($(1)_SDC)
 	@for corner in slow typical fast; do \
 	  echo "$$(PNR) $$($(1)_DIR)/$(1)_$$$$corner.lib"; \
-	  $$($(1)_ENV) VIEW_STAGE=3_place VIEW_CORNER=$$$$corner $$(PNR) -exit flow/common/views.tcl \
+	  $$($(1)_ENV) VIEW_STAGE=6_final VIEW_CORNER=$$$$corner $$(PNR) -exit flow/common/views.tcl \
 	    > $$($(1)_DIR)/logs/views_$$$$corner.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/views_$$$$corner.log; exit 1; }; \
 	done
 
@@ -142,6 +183,16 @@ picture-$$($(1)_SHORT): $$($(1)_DIR)/3_place.def $$($(1)_PICTURE_SCRIPT)
 run-$$($(1)_SHORT):
 	@$$($(1)_ENV) $$(PNR) -exit $$(SCRIPT)
 
+# Routed layout: wiring, supplies, placement, markers, constraints and slack.
+# The timer's warnings on endpoints without constraints and on constraints
+# that match nothing fail it too.
+check-route-$$($(1)_SHORT): $$($(1)_DIR)/6_final.def
+	@$$($(1)_ENV) $$(PNR) -exit flow/common/check_route.tcl > $$($(1)_DIR)/logs/check_route.log 2>&1; \
+	  status=$$$$?; grep -E "^(PASS|OPEN|FAIL) |routed layout check" $$($(1)_DIR)/logs/check_route.log; \
+	  if grep -E "unconstrained endpoints|not found\.|does nothing" $$($(1)_DIR)/logs/check_route.log; then \
+	    echo "FAIL $(1)_route_constraints: the timer's warnings above"; exit 1; fi; \
+	  exit $$$$status
+
 # Negative placed slack fails unless signoff/pending lists it.
 slack-$$($(1)_SHORT): $$($(1)_DIR)/3_place.def
 	@bash scripts/check_slack.sh $(1) place $$($(1)_DIR)/reports/3_place.txt
@@ -158,10 +209,11 @@ equiv-synth-$$($(1)_SHORT): $$($(1)_DIR)/1_synth.v
 	SYNTH_STAGES=$$($(1)_DIR)/1_synth_stages \
 	$$(call equiv_run,$(1),$$<,$$($(1)_DIR)/equiv_synth,0)
 
-equiv-$$($(1)_SHORT): $$($(1)_DIR)/3_place.def
+# The last netlist of the flow, routed and filled, against the source.
+equiv-$$($(1)_SHORT): $$($(1)_DIR)/6_final.def
 	@DESIGN_FILES="$$($(1)_FILES)" SYNTH_LIBS="$$(call kit_cell_libs,SS) $$($(1)_MACRO_LIBS)" \
 	SYNTH_STAGES=$$($(1)_DIR)/1_synth_stages \
-	$$(call equiv_run,$(1),$$($(1)_DIR)/3_place.v,$$($(1)_DIR)/equiv,1)
+	$$(call equiv_run,$(1),$$($(1)_DIR)/6_final.v,$$($(1)_DIR)/equiv,1)
 
 # Every run goes ahead after a failed one; the target fails if any did.
 bench-$$($(1)_SHORT):
@@ -189,10 +241,34 @@ design-json:
 bench: $(foreach level,$(LEVELS),bench-$($(level)_SHORT))
 
 # SIGN-OFF
-# Runs the full sign-off of each level, partition first; the stages after
-# placement are added here as the flow reaches them.
-signoff: $(foreach level,$(LEVELS),place-$($(level)_SHORT))
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) &&) true
+# Every level to GDS, the sign-off command on each, partition first, and the
+# project's own checks. Each part runs after a failed one, and the target fails
+# if any did.
+.PHONY: signoff-runs own-checks flat-timing flat-timing-fault
+signoff: $(foreach level,$(LEVELS),gds-$($(level)_SHORT)) views-slice
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+own-checks: flat-timing flat-timing-fault $(foreach level,$(LEVELS),check-route-$($(level)_SHORT))
+
+# FLAT TIMING
+# The top with every slice's routed netlist and parasitics in place of its
+# views, at the slow and the fast corner.
+FLAT_ENV = $(jec_slice_ENV) FLAT_SLICE_DIR=build/jec_slice FLAT_TOP_DIR=build/jesolo_ec
+flat-timing: build/jesolo_ec/6_final.def build/jec_slice/6_final.def
+	@$(FLAT_ENV) $(PNR) -exit scripts/flat_timing.tcl > build/jesolo_ec/logs/flat_timing.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|OPEN|FAIL) " build/jesolo_ec/logs/flat_timing.log; exit $$status
+
+# The flat timing must fail with a clock 30% faster than the specification's.
+flat-timing-fault: build/jesolo_ec/6_final.def build/jec_slice/6_final.def
+	@! $(FLAT_ENV) FLAT_SDC=tests/cases/flat_fast_clock.sdc $(PNR) -exit scripts/flat_timing.tcl \
+	  > build/jesolo_ec/logs/flat_timing_fault.log 2>&1
+	@grep -q "FAIL jesolo_ec_flat_setup" build/jesolo_ec/logs/flat_timing_fault.log
+	@echo "the flat timing check failed on the faster clock"
 
 # FLOORPLAN AND SCAN CHECKS
 # Each level's check on its placed database, and on a copy with planted faults.

@@ -9,8 +9,10 @@ rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
 
 FUNCTION_STEPS=(lock-slice lock-top)
-FLOW_STEPS=(check-slack-fault place-slice slack-slice early-slice equiv-slice check-floorplan-slice check-floorplan-bad-slice
-  place-top slack-top early-top equiv-top check-floorplan-top check-floorplan-bad-top)
+FLOW_STEPS=(check-slack-fault place-slice slack-slice early-slice check-floorplan-slice check-floorplan-bad-slice
+  route-slice gds-slice check-route-slice check-route-bad-slice equiv-slice views-slice
+  place-top slack-top early-top check-floorplan-top check-floorplan-bad-top
+  route-top gds-top check-route-top equiv-top)
 
 # Each step's log goes to its own file; its verdict to the group's list.
 run_group() {

@@ -15,6 +15,8 @@ proc report_stage {name} {
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $report
   report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
   report_wns >> $report
+  report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
   report_tns >> $report
   report_design_area >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -2,7 +2,12 @@ source flow/common/libraries.tcl
 source flow/common/stage.tcl
 
 # LIBRARIES
-read_libraries slow
+# Placement times the slow corner alone. From the clock tree on, the stages
+# load the fast corner too, for hold.
+if {![info exists stage_corners]} {
+  set stage_corners slow
+}
+read_libraries $stage_corners
 
 # Settings that every stage applies once the design is loaded.
 proc slice_settings {} {

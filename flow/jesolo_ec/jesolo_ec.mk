@@ -40,3 +40,7 @@ check-floorplan-bad-top: build/jesolo_ec/3_place.def
 # The slice's views come from its own placed layout.
 $(SLICE_VIEWS)/jec_slice_slow.lib $(SLICE_VIEWS)/jec_slice_typical.lib $(SLICE_VIEWS)/jec_slice_fast.lib: $(SLICE_VIEWS)/jec_slice.lef
 build/jesolo_ec/1_synth.inputs: $(SLICE_VIEWS)/jec_slice.lef
+jesolo_ec_MACRO_GDS := $(SLICE_VIEWS)/6_final.gds
+build/jesolo_ec/6_final.gds: $(SLICE_VIEWS)/6_final.gds
+jesolo_ec_CTS_SCRIPTS := $(wildcard flow/jesolo_ec/setup.tcl flow/jesolo_ec/cts.tcl flow/jesolo_ec/threshold.tcl)
+jesolo_ec_ROUTE_SCRIPTS := $(wildcard flow/jesolo_ec/setup.tcl flow/jesolo_ec/route.tcl flow/jesolo_ec/threshold.tcl)

@@ -1,0 +1,25 @@
+# FINAL DATABASE
+# Fill every row, join the new cells to the supplies, and write the layout that
+# sign-off and the GDS are made from, before any extraction.
+set stage_corners {slow fast}
+set ::clock_tree_built 1
+source flow/$::env(FLOW_DESIGN)/setup.tcl
+
+read_db $::env(FLOW_DIR)/5_route.odb
+# Each threshold voltage has its own implant, so each gets its own fillers.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+write_stage 6_final
+
+# EXTRACTED TIMING
+# Both corners from the kit's extraction rules, the flow's last word on slack
+# before sign-off extracts its own.
+read_constraints
+set_propagated_clock [all_clocks]
+set spef [file join $::env(FLOW_DIR) 6_final.spef]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+report_stage 6_final
+report_clock_skew >> [file join $::env(FLOW_DIR) reports 6_final.txt]

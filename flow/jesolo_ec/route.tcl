@@ -1,0 +1,36 @@
+set stage_corners {slow fast}
+set ::clock_tree_built 1
+source flow/jesolo_ec/setup.tcl
+source flow/jesolo_ec/threshold.tcl
+
+read_db $::env(FLOW_DIR)/4_cts.odb
+top_settings
+top_layers
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set reports [file join $::env(FLOW_DIR) reports]
+
+# GLOBAL ROUTE
+# The spine's buses run east to west on M4 to M7 between the slice rows, and
+# over the slices on M7 alone. M2 is mostly taken by the rails and pin access.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M7 0.2
+global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Slew, load and long wires only, for the reason given at the clock tree.
+estimate_parasitics -global_routing
+repair_design
+limit_slvt_share 0.33
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# DETAILED ROUTE
+# The routed repair mends setup alone at the top: hold padding would take the
+# top past the size that sign-off can load, so hold misses are listed.
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+set ::routed_hold_repair 0
+run_hook after_route
+
+write_stage 5_route

@@ -67,6 +67,7 @@ design_file = $(if $(filter jesolo_ec,$(1)),design.json,designs/$(1).json)
 # live in flow/NAME/ (floorplan.tcl, place.tcl and what they source).
 LEVELS :=
 include tools/tools.mk
+include scripts/sim_checks.mk
 include flow/jec_slice/jec_slice.mk
 include flow/jesolo_ec/jesolo_ec.mk
 -include model/model.mk
@@ -253,7 +254,7 @@ signoff: $(foreach level,$(LEVELS),gds-$($(level)_SHORT)) views-slice
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-own-checks: flat-timing flat-timing-fault $(foreach level,$(LEVELS),check-route-$($(level)_SHORT))
+own-checks: flat-timing flat-timing-fault sim-checks sim-checks-bad $(foreach level,$(LEVELS),check-route-$($(level)_SHORT))
 
 # FLAT TIMING
 # The top with every slice's routed netlist and parasitics in place of its

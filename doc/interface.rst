@@ -85,7 +85,10 @@ which ``lkp_ready`` is low.
 
 A response is taken at the edge at which ``rsp_valid`` and ``rsp_ready`` are
 both high. While ``rsp_valid`` is high and ``rsp_ready`` low, every ``rsp_``
-output holds its value.
+output holds its value. The other ``rsp_`` outputs have no reset and carry
+meaning only while ``rsp_valid`` is high. After a reset they stay unknown
+until the first response, so a receiver must qualify them with
+``rsp_valid``.
 
 - ``rsp_mask`` is the lookup's mask, or 4'hF for a mask of 0. Sectors outside
   it read as zero.

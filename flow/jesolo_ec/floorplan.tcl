@@ -42,7 +42,11 @@ set edge_margin 5.0
 set north_margin 5.0
 set core_margin 1.08
 set row_halo 2.0
-set x_grid 0.192
+# Slice origins step by 0.576 um, the least common multiple of the track
+# pitches of M2 to M7 (36, 48 and 64 nm), so that every slice's pins lie on
+# the top's tracks. An origin off the M3 grid left the router no way into any
+# of that slice's M3 pins.
+set x_grid 0.576
 set y_grid 0.54
 
 proc snap {value grid} {

@@ -71,6 +71,7 @@ include scripts/sim_checks.mk
 include flow/jec_slice/jec_slice.mk
 include flow/jesolo_ec/jesolo_ec.mk
 -include model/model.mk
+include scripts/targets.mk
 
 # pnr_stage LEVEL, STAGE, PREVIOUS STAGE, SCRIPT, SCRIPTS READ: one layout stage,
 # run again only when its inputs' contents change.
@@ -254,7 +255,7 @@ signoff: $(foreach level,$(LEVELS),gds-$($(level)_SHORT)) views-slice
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-own-checks: flat-timing flat-timing-fault sim-checks sim-checks-bad $(foreach level,$(LEVELS),check-route-$($(level)_SHORT))
+own-checks: flat-timing flat-timing-fault sim-checks sim-checks-bad targets-slice targets-top targets-fault $(foreach level,$(LEVELS),check-route-$($(level)_SHORT))
 
 # FLAT TIMING
 # The top with every slice's routed netlist and parasitics in place of its

@@ -18,12 +18,16 @@ proc microns {value} {
 
 # UTILIZATION
 # The floorplan gives 63% to synthesized cells and memories; repair and buffers
-# may add up to seven points by placement.
+# may add up to seven points by placement. Fillers of a routed layout are not
+# counted.
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100 * $used / $core_area}]

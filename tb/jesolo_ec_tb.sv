@@ -630,9 +630,15 @@ module jesolo_ec_tb;
       seed = 1;
     end
     seed_random(seed);
+
+    // The design's assertions hold from the first reset on. A run that starts
+    // every register at 1 would otherwise fail them at the first edge, before
+    // the reset has reached the registers that disable them.
+    $assertoff(0, dut);
     rst_request = 1'b0;
     aresetn_request = 1'b0;
     cycles(12);
+    $asserton(0, dut);
 
     // A netlist starts from any state, and its macros may be enabled until the
     // reset reaches their enable registers, so counting starts once it has.

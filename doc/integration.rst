@@ -3,7 +3,7 @@ Jesolo-EC integration notes
 ===========================
 
 Jesolo-EC is delivered as one hardened block, ``jesolo_ec``, of
-846.9 x 401.2 um on ASAP7. It contains eight placements of one hardened partition,
+846.7 x 401.2 um on ASAP7. It contains eight placements of one hardened partition,
 ``jec_slice``, and the top logic in the spine between them. The die carries
 four copies, one per memory-side cluster, each between its cluster's pooling
 unit and NoC port. The ports are specified in `interface.rst <interface.rst>`__

@@ -422,14 +422,16 @@ Slice
 Top
 ---
 
-- 846.9 x 401.2 um (2.1:1), routed on M1 to M7, with M8 and M9 for power
+- 846.7 x 401.2 um (2.1:1), routed on M1 to M7, with M8 and M9 for power
   only.
 - Two rows of four slices face a horizontal spine of 100.4 um that holds all
   top logic. The south row is placed ``MX``, so every slice shows its port
   edge to the spine in the same bit order.
 - Slices 0 to 3 fill the two western columns (the west half) and slices 4 to 7
   the eastern ones, in a serpentine order so that each scan chain steps
-  between neighbours. Channels between slices are plain and 11.9 um wide.
+  between neighbours. Channels between slices are plain and 11.7 um wide.
+  Slice origins lie on a 0.576 um grid, the least common multiple of the
+  track pitches of M2 to M7, so that every slice pin lies on a top track.
 - Over the slices only M7 is free and it runs north-south, so every east-west
   top wire runs in the spine, on M4 and M6.
 - The collector is a tree along each half of the spine that ends in that
@@ -483,6 +485,11 @@ the 16 macros, with 6,758 flops and 3,565 um2 of standard cells, or
 stack sets the height. The floorplan is at 61.3% and placement, with its
 buffers, at 63%. The estimate of 37,000 cells a slice was high.
 
+The outline at 63% is therefore 200.2 x 142.6 um (0.0285 mm2), and the top's
+die follows from it (see "Top outline"), 846.7 x 401.2 um or 0.340 mm2. The
+clock tree and its hold buffers (about 6,700, most on scan paths and at the
+memories' 50 ps hold) take the routed slice to 67% in the same outline.
+
 Slice port edge
 ---------------
 
@@ -522,8 +529,9 @@ two report buses (116 wires instead of 232) if it fails.
 Top outline
 -----------
 
-Four slices and three channels of 11.9 um take 4 x 200.2 + 3 x 11.9 = 836.7 um,
-and margins of 5.2 and 5 um give 846.9 um. Two slice rows, the spine and the
+Four slices and three channels of 11.7 um take 4 x 200.2 + 3 x 11.7 = 836.1 um,
+and margins of 5.2 and 5.4 um give 846.7 um (a column pitch of 211.97 um, 368
+steps of the 0.576 um slice grid). Two slice rows, the spine and the
 port buffer strip take 2 x 142.6 + 100.4 + 10.3 = 395.8 um, and a 5.4 um
 margin on the north side gives 401.2 um, a ratio of 2.1. Every um that the
 slice grows in height adds 2 um to the die.

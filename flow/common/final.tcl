@@ -17,9 +17,19 @@ write_stage 6_final
 # before sign-off extracts its own.
 read_constraints
 set_propagated_clock [all_clocks]
+# A layout with shorts cannot be extracted. The stage still ends with its
+# database, so that sign-off and the routed layout check can judge it, and the
+# report says why it has no slack.
 set spef [file join $::env(FLOW_DIR) 6_final.spef]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
-report_stage 6_final
-report_clock_skew >> [file join $::env(FLOW_DIR) reports 6_final.txt]
+file delete -force $spef
+set report [file join $::env(FLOW_DIR) reports 6_final.txt]
+if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+  set stream [open $report w]
+  puts $stream "no extraction: $message"
+  close $stream
+} else {
+  write_spef $spef
+  read_spef $spef
+  report_stage 6_final
+  report_clock_skew >> $report
+}

@@ -181,6 +181,14 @@ picture-$$($(1)_SHORT): $$($(1)_DIR)/3_place.def $$($(1)_PICTURE_SCRIPT)
 	  || { tail -20 $$($(1)_DIR)/logs/picture.log; exit 1; }
 	convert $$($(1)_DIR)/place.png -colors 8 PNG8:runs/$(1)_place.png
 
+# Picture of the routed level, for the README and the run records.
+.PHONY: picture-route-$$($(1)_SHORT)
+picture-route-$$($(1)_SHORT): $$($(1)_DIR)/6_final.def flow/common/picture_route.tcl
+	@$$($(1)_ENV) PICTURE_DEF=$$< PICTURE_FILE=$$($(1)_DIR)/route.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen $$(VIEWER) -exit flow/common/picture_route.tcl > $$($(1)_DIR)/logs/picture_route.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/picture_route.log; exit 1; }
+	convert $$($(1)_DIR)/route.png -colors 8 PNG8:runs/$(1)_route.png
+
 # A script of one's own in the level's settings: make run-slice SCRIPT=file.tcl
 run-$$($(1)_SHORT):
 	@$$($(1)_ENV) $$(PNR) -exit $$(SCRIPT)

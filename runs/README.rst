@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow. Runs on RTL between commits name the RTL by
-the time of its files; those trial versions were not committed. Hold,
-overflow and DRC counts wait for the clock tree and routing, which no run has
-reached yet. Records of the runs that decided something are beside this file.
+the time of its files; those trial versions were not committed. Slack of a
+routed run is sign-off's where sign-off ran, else the flow's own extraction.
+Records of the runs that decided something are beside this file, and
+``signoff.csv`` holds the main figures of the last whole sign-off run of each
+level.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +55,28 @@ reached yet. Records of the runs that decided something are beside this file.
      - not run
      - 17,611
      - ``jec_slice_place.rst``
+   * - S4
+     - jec_slice
+     - commit b9ef1f6
+     - GDS, whole sign-off
+     - -19.8 (sign-off)
+     - -0.05 (sign-off)
+     - +7.1 ps (sign-off)
+     - 494 tracks, no edge short
+     - 0 router, 0 deck
+     - 18,713
+     - ``jec_slice_route.rst``
+   * - S5
+     - jec_slice
+     - commit c65ddcd
+     - GDS, whole sign-off
+     - see ``jec_slice_route.rst``
+     -
+     -
+     - 692 tracks, no edge short
+     - 0 router
+     - 18,752
+     - ``jec_slice_route.rst``
    * - T1
      - jesolo_ec
      - trial 07:29

@@ -54,5 +54,8 @@ for cell in layout.each_cell():
 if missing:
     sys.exit("gds: no layout for " + " ".join(sorted(missing)))
 
-layout.write(args.out)
+# No time stamps, so that the same layout always streams to the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"gds: {args.out} with {layout.cells()} cells under {top.name}")

@@ -76,11 +76,21 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 # SLACK
 # Setup at the slow corner and hold at the fast one, on the extraction that the
 # final stage wrote.
-read_spef [file join $folder 6_final.spef]
-set setup [sta::worst_slack -max -corner slow]
-set hold [sta::worst_slack -min -corner fast]
-verdict setup [expr {$setup >= 0}] [format "worst setup slack %.1f ps at the slow corner" $setup]
-verdict hold [expr {$hold >= 0}] [format "worst hold slack %.1f ps at the fast corner" $hold]
+# A layout that could not be extracted is not timed, and both slack items
+# fail with the extraction.
+set spef [file join $folder 6_final.spef]
+if {[file exists $spef]} {
+  read_spef $spef
+  set setup [sta::worst_slack -max -corner slow]
+  set hold [sta::worst_slack -min -corner fast]
+  verdict extraction 1 "parasitics from $spef"
+  verdict setup [expr {$setup >= 0}] [format "worst setup slack %.1f ps at the slow corner" $setup]
+  verdict hold [expr {$hold >= 0}] [format "worst hold slack %.1f ps at the fast corner" $hold]
+} else {
+  verdict extraction 0 "no parasitics: the final stage could not extract the layout"
+  verdict setup 0 "not timed without parasitics"
+  verdict hold 0 "not timed without parasitics"
+}
 
 if {$failures} {
   puts "routed layout check: $failures failed"

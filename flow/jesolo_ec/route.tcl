@@ -13,9 +13,14 @@ set reports [file join $::env(FLOW_DIR) reports]
 # GLOBAL ROUTE
 # The spine's buses run east to west on M4 to M7 between the slice rows, and
 # over the slices on M7 alone. M2 is mostly taken by the rails and pin access.
+# M7 has no cell pins to reach, so it keeps nearly all of its tracks; over
+# the south row's middle slices it carries every south pin into the spine.
+# The route goes on to the detailed router with what overflow is left there,
+# and the routed layout check lists what that leaves.
 set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M7 0.2
-global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+set_global_routing_layer_adjustment M3-M6 0.2
+set_global_routing_layer_adjustment M7 0.05
+global_route -congestion_report_file $reports/5_congestion.rpt -verbose -allow_congestion
 
 # REPAIR ON GLOBAL ROUTES
 # Slew, load and long wires only, for the reason given at the clock tree.

@@ -1,0 +1,90 @@
+Top clock tree and routing
+==========================
+
+Runs of the top from placement through the clock trees, global and detailed
+routing, fill and GDS, with the routed slice (run S5) as a hardened block by
+its routed views. Stage figures come from ``build/jesolo_ec/reports`` and the
+stage logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, floorplan and flow
+     - Result
+   * - T12
+     - commit b9ef1f6 RTL, views of the routed slice S4
+     - clock tree only: clk 394 to 730 ps, aclk 128 ps; 26,700 hold buffers;
+       stopped
+   * - T13
+     - as T12 with the views of S5 and the aclk delay chain
+     - detailed route stopped: no access point on any pin of slices 2 to 5
+       (DRT-0073)
+   * - T14
+     - as T13 with slices on the 0.576 um grid and notches in the slice
+       abstract
+     - routed with 25,898 router markers; final extraction refused
+       (1,676 faults)
+   * - T15
+     - commit b938964 (the timing rework of T8 to T11), plain abstract
+     - global route stopped on congestion at the south port strip
+       (GRT-0116)
+   * - T16
+     - as T15, M7 keeps 95% of its tracks, route goes on with congestion
+     - see below
+
+Clock trees
+-----------
+
+T12 balanced the top's registers against the slices' registers, whose own
+tree (315 to 334 ps in S4) the slice views give as insertion delay. clk then
+reached the top's registers at up to 730 ps, while aclk, which enters on its
+own pin with 364 registers, reached them at 128 ps. Every path between the
+two clocks lost or gained 600 ps, and hold repair added 26,700 buffers. From
+T13 on, aclk is held back at its pin by a chain of 21 buffers until its
+registers' mean arrival matches clk's (within 10 ps), and hold is repaired
+only after the detailed route. With S5's shorter slice tree the top's clk
+latency is 419 to 656 ps.
+
+::
+
+  [INFO CTS-0901]  Latency 418.9 - 656.2 ps, skew 237.4 ps  (clk)
+  [INFO CTS-0901]  Latency 130.5 - 131.5 ps, skew 1.1 ps    (aclk, before the chain)
+  aclk: 21 delay buffers, 4.3 ps behind clk
+
+Pin access
+----------
+
+T13's detailed route found no access point on any pin of slices 2 to 5:
+
+::
+
+  [ERROR DRT-0073] No access point for g_slice\[5\].u_slice/scan_out[0] (jec_slice).
+  4568 pins have none
+
+The slices stepped by 0.192 um, which suits M5 to M7 but not the 36 nm
+pitch of M2 to M4, so those four slices stood 24 nm off the M3 grid. A
+one-slice test in a small die routed into the same pins without a marker.
+The slice origins now step by 0.576 um. T14 also cut a notch into the
+abstract's obstruction beside each pin; its wires then ended past the pins'
+tops inside the obstruction, and 17,000 of its 29,000 markers were M5
+spacing and M5/M6 shorts at the north row's pins. The notches were taken out
+again.
+
+Congestion
+----------
+
+Every run's global route is tightest at the top of the port strip under the
+south pins (about 368, 10 um), where all 2,163 south signals turn onto M7 to
+cross the middle slices of the south row:
+
+::
+
+  [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill,
+  up to 154% near (368.2, 10.3) um ... it is unlikely to close
+
+T15's rework holds the fill data once for each half of the spine, so the
+fill return bus now leaves the strip twice, and its global route stopped.
+The fix that this points to is a wider pin window on the south edge (the
+middle 300 um carry every south pin), or pins on both sides of the middle
+slices' columns; neither has been tried.

@@ -15,7 +15,12 @@ R6 are its findings. Every fix below is part of the
 `specification <specification.rst>`__.
 
 The last column names the testbench run, protocol model or flow run that
-covers the finding. Results are reported in the README and the run records.
+covers the finding, and for D1 to D10 what it gave when last run. Every
+testbench run named there passed on commit b938964, in the simulator
+(``make bench-top``) and in the sign-off command's bench, mutant and coverage
+runs of both levels; both protocol models passed ``make model`` and caught
+each of their planted faults. Other results are reported in the README and
+the run records.
 
 .. list-table::
    :header-rows: 1

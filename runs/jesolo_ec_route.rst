@@ -31,6 +31,10 @@ stage logs.
        (GRT-0116)
    * - T16
      - as T15, M7 keeps 95% of its tracks, route goes on with congestion
+     - detailed route stopped by hand in its third iteration: 10,306
+       markers after the second, 12,078 in the third
+   * - T17
+     - as T16, detailed route ends after two iterations
      - see below
 
 Clock trees
@@ -88,3 +92,14 @@ fill return bus now leaves the strip twice, and its global route stopped.
 The fix that this points to is a wider pin window on the south edge (the
 middle 300 um carry every south pin), or pins on both sides of the middle
 slices' columns; neither has been tried.
+
+T16's markers after the second iteration lay almost all on M7 over the
+middle slices of the south row, along the edges of the pin window:
+
+::
+
+  10306 markers: Short M7 10013, Metal Spacing M2 54, M4 41, M6 32, Short M2 30
+  x 350 to 400 um: 5,040; x 550 to 600 um: 2,800 (y 0 to 150 um)
+
+More iterations only moved these shorts, so from T17 on the detailed route
+ends after its second iteration.

@@ -32,14 +32,13 @@ detailed_placement
 global_route -end_incremental
 
 # DETAILED ROUTE
-# The routed repair mends setup alone at the top: hold padding would take the
-# top past the size that sign-off can load, so hold misses are listed.
 # Over the middle slices of the south row the south pins' wires need more M7
 # than there is, and further iterations only move the shorts there (10,300
 # after the second, 12,000 in the third of run T16), so the route ends after
-# two.
+# two. The top gets no routed repair, which would first route on through every
+# iteration, and its setup and hold misses are listed.
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -droute_end_iter 2
-set ::routed_hold_repair 0
+set ::routed_repair 0
 run_hook after_route
 
 write_stage 5_route

@@ -211,7 +211,7 @@ slack-$$($(1)_SHORT): $$($(1)_DIR)/3_place.def
 
 # CHECKS
 lock-$$($(1)_SHORT):
-	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_ci_$$($(1)_SHORT)
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff_ci_$$($(1)_SHORT)
 
 early-$$($(1)_SHORT): $$($(1)_DIR)/3_place.def
 	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --early $$< --out build/signoff_early_$$($(1)_SHORT)

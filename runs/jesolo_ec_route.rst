@@ -35,6 +35,10 @@ stage logs.
        markers after the second, 12,078 in the third
    * - T17
      - as T16, detailed route ends after two iterations
+     - 431 markers after two iterations; the routed repair then routed on
+       (1,500 to 1,800 markers an iteration) and was stopped by hand
+   * - T18
+     - as T17 without the routed repair (commit 9729761)
      - see below
 
 Clock trees
@@ -102,4 +106,7 @@ middle slices of the south row, along the edges of the pin window:
   x 350 to 400 um: 5,040; x 550 to 600 um: 2,800 (y 0 to 150 um)
 
 More iterations only moved these shorts, so from T17 on the detailed route
-ends after its second iteration.
+ends after its second iteration. T17 then left 431 markers, but the routed
+repair of the hook first routes the layout to its end, and on this layout it
+ran on at 1,500 to 1,800 markers an iteration; from T18 on the top gets no
+routed repair.

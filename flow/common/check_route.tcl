@@ -43,8 +43,14 @@ set placement_error [catch {check_placement -verbose} message]
 verdict placement [expr {!$placement_error}] [expr {$placement_error ? $message : "legal"}]
 
 # SUPPLIES
+# The top has no supply pins, since its bumps feed the M9 straps, so its grid
+# is checked for connection alone.
 foreach supply {VDD VSS} {
-  set grid_error [catch {check_power_grid -net $supply} message]
+  set options {}
+  if {[llength [[$block findNet $supply] getBTerms]] == 0} {
+    lappend options -dont_require_terminals
+  }
+  set grid_error [catch {check_power_grid -net $supply {*}$options} message]
   verdict supply_$supply [expr {!$grid_error}] [expr {$grid_error ? $message : "every pin on the grid"}]
 }
 

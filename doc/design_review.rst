@@ -101,7 +101,11 @@ the run records.
      - serious
      - Spine of about 100 um, die of about 846 x 405 um, long buses on M4 and
        M6. The specification counts 2,484 wires against about 2,550 tracks.
-     - top global route, no overflow
+     - top global route, no overflow. Run T18 (commit 9729761): not met.
+       The spine routes, but the global route overflows at the port strip
+       under the south pins (up to 154% of what detailed routing can fill),
+       and 329 router markers remain on M7 over the middle slices of the
+       south row (``runs/jesolo_ec_route.rst``)
    * - D9
      - The response queue alone is over 12,000 flops, and the collector,
        repeaters, port buffers and tracker add about 30,000 cells, far above
@@ -109,7 +113,9 @@ the run records.
      - serious
      - About 55,000 cells expected within the 66,000 ceiling. The queue is
        two single-write banks.
-     - cell count of the first top synthesis
+     - cell count of the first top synthesis: 75,797 cells, and 78,621
+       after the timing rework of commit b938964, over the 66,000 and within
+       sign-off's size check
    * - D10
      - With the hash after the input register, the enable from the south edge
        to the far slice's clock root takes about 711 to 725 ps against 714.
@@ -118,7 +124,11 @@ the run records.
        spine's south side. Op and ``clk_en`` leave together at edge 0, and the
        hit latency becomes 8.
      - top placement timing of every ``clk_en`` path at the slow corner, and
-       flat timing across the hierarchy
+       flat timing across the hierarchy. Run T15 (commit b938964, the routed
+       slice's views): the eight paths from the ``clk_en`` registers to the
+       slices' pins have -112 to +96 ps, and the key hash into those
+       registers misses by up to 174 ps (T11): not met. Flat timing has not
+       run, because the routed top cannot be extracted
    * - D11
      - Compare, LRU, pin and claim next state take about 425 ps against the
        417 ps left after the tag macro.

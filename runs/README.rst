@@ -68,11 +68,11 @@ level.
      - ``jec_slice_route.rst``
    * - S5
      - jec_slice
-     - commit c65ddcd
-     - GDS, whole sign-off
-     - see ``jec_slice_route.rst``
-     -
-     -
+     - commit c65ddcd (layout), b938964 (sign-off)
+     - GDS, whole sign-off: PASS
+     - +26.3 (sign-off)
+     - 0
+     - +9.6 ps (sign-off)
      - 692 tracks, no edge short
      - 0 router
      - 18,752
@@ -198,3 +198,69 @@ level.
      - not run
      - 250,505 (74% of the core, slices included; 78,621 cells)
      - ``jesolo_ec_place.rst``
+   * - T12
+     - jesolo_ec
+     - commit b9ef1f6
+     - clock tree
+     - -772 (flow)
+     - -7,458
+     - -516 ps (flow), 26,700 hold buffers
+     - not run
+     - not run
+     - 251,773
+     - ``jesolo_ec_route.rst``
+   * - T13
+     - jesolo_ec
+     - commit b9ef1f6
+     - global route (no pin access)
+     - -845 (flow, clock tree)
+     - not recorded
+     - -76 ps (flow, clock tree)
+     - 159 edges short
+     - not run
+     - 249,623
+     - ``jesolo_ec_route.rst``
+   * - T14
+     - jesolo_ec
+     - commit b9ef1f6
+     - detailed route
+     - not extracted
+     -
+     - not extracted
+     - 160 edges short
+     - 25,898 router markers
+     - not recorded
+     - ``jesolo_ec_route.rst``
+   * - T15
+     - jesolo_ec
+     - commit b938964
+     - global route (stopped on congestion)
+     - -307 (flow, placement), -626 (clock tree)
+     - not recorded
+     - -77 ps (flow, clock tree)
+     - 4,097 edges short
+     - not run
+     - 251,866
+     - ``jesolo_ec_route.rst``
+   * - T16, T17
+     - jesolo_ec
+     - commit b938964
+     - detailed route, stopped by hand
+     - not extracted
+     -
+     - not extracted
+     - congested at the port strip
+     - 10,306 (T16), 431 (T17) after two iterations
+     - not recorded
+     - ``jesolo_ec_route.rst``
+   * - T18
+     - jesolo_ec
+     - commit 9729761
+     - GDS, whole sign-off
+     - see ``signoff.rst``
+     -
+     - see ``signoff.rst``
+     - congested at the port strip
+     - 329 router markers
+     - not recorded
+     - ``jesolo_ec_route.rst``, ``signoff.rst``

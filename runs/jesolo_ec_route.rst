@@ -39,7 +39,9 @@ stage logs.
        (1,500 to 1,800 markers an iteration) and was stopped by hand
    * - T18
      - as T17 without the routed repair (commit 9729761)
-     - see below
+     - routed: 431 markers after two iterations, 329 after the router's
+       mending; no extraction (155 faults); GDS; whole sign-off run in
+       ``signoff.rst``. A clean CI clone rebuilt the same DEF byte for byte.
 
 Clock trees
 -----------
@@ -110,3 +112,10 @@ ends after its second iteration. T17 then left 431 markers, but the routed
 repair of the hook first routes the layout to its end, and on this layout it
 ran on at 1,500 to 1,800 markers an iteration; from T18 on the top gets no
 routed repair.
+
+T18 is the layout of record. Its picture (``jesolo_ec_route.png``) shows the
+M7 wires over slices 3 and 4 between the port strip and the spine. The
+routed top has 158,345 standard cells besides fill and taps, and the
+routed layout check passes its placement, supply, wiring and constraint
+items, with markers, extraction, setup and hold listed in
+``signoff/pending``.

@@ -49,3 +49,44 @@ Notes that the command printed, and what they leave out:
 Earlier whole runs of the slice: S4 (FAIL: slack -19.8 ps on four clock gate
 enables, gate-level bench) and S5 on the bench of commit c65ddcd (FAIL:
 gate-level bench only); see ``jec_slice_route.rst``.
+
+Top
+---
+
+Run T18's layout (commit 9729761, RTL of commit b938964), started with
+``--record`` at 18:27 on this stop's last day of work. The run had not ended
+when the work stopped: the function checks, equivalence and the first
+layout checks had finished, and the timing of mode ``func`` at the fast
+corner had run for 20 minutes, one corner and mode at a time. So there is no
+verdict of a whole run of the top, and no row of the top in
+``signoff.csv``. What had finished:
+
+::
+
+  PASS  lock         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  PASS  size         2 of 2 items passed      (cells inside jec_slice not counted)
+  FAIL  structure    5 of 6 items passed
+        fail unread_input: 4 unread inputs not listed under [[allow]]
+        what = "unread_input": axi_araddr[0], axi_araddr[1], axi_awaddr[0],
+        axi_awaddr[1]
+  PASS  equiv        6 of 6 items passed      (scan_en = 0, test_mode = 0)
+  PASS  bench        16 of 16 items passed
+  PASS  coverage     3 of 3 items passed      (99.6% of lines, 99.3% of branches)
+  PASS  rtl          6 of 6 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+
+The structure failure is answered by the ``[[allow]]`` entry of commit
+bb35432, with its reason: every register is a whole word at a word address.
+Sign-off's own extraction of the routed top finished (168,646 nets), where
+the flow's extraction refuses the layout's shorts, so the timing checks were
+running on real parasitics. The layout checks (routing, DRC, LVS, grid, IR
+drop, timing, clocks) had not reported; the router's 329 markers over the
+south row's middle slices will fail routing and DRC.
+
+Surviving mutants of this run, which call for sharper bench checks: a clock
+enable of the ingress held at 1 (control), a waiter count bit of the tracker's
+row table held at 0 (control), the maintenance state decode of the wake state
+inverted, a slice's sector gate enable with its reset term inverted, a bank's
+count bit held at 0, and one bit of the BIST-done record held at 1.

@@ -54,8 +54,7 @@ Top
 ---
 
 Run T18's layout (commit 9729761, RTL of commit b938964), started with
-``--record`` at 18:27 on this stop's last day of work. The run had not ended
-when the work stopped: the function checks, equivalence and the first
+``--record``. The run had not ended when this record was written: the function checks, equivalence and the first
 layout checks had finished, and the timing of mode ``func`` at the fast
 corner had run for 20 minutes, one corner and mode at a time. So there is no
 verdict of a whole run of the top, and no row of the top in

@@ -101,11 +101,11 @@ the run records.
      - serious
      - Spine of about 100 um, die of about 846 x 405 um, long buses on M4 and
        M6. The specification counts 2,484 wires against about 2,550 tracks.
-     - top global route, no overflow. Run T18 (commit 9729761): not met.
-       The spine routes, but the global route overflows at the port strip
-       under the south pins (up to 154% of what detailed routing can fill),
-       and 329 router markers remain on M7 over the middle slices of the
-       south row (``runs/jesolo_ec_route.rst``)
+     - top global route, no overflow. Run T25: not met. The global route
+       reports up to 133% of what detailed routing can fill at the foot of
+       the south row, where nothing is left after the detailed route, and
+       61 router markers remain in the spine at the mouth of the channel
+       between slices 0 and 3 (``runs/jesolo_ec_route.rst``)
    * - D9
      - The response queue alone is over 12,000 flops, and the collector,
        repeaters, port buffers and tracker add about 30,000 cells, far above

@@ -452,8 +452,9 @@ Top
 - Lookup, response and fill pins lie in the middle 300 um of the south edge,
   pooling unit on one side and NoC port on the other, in the order of
   `pin_order.rst <pin_order.rst>`__. They reach the spine on M7 over the two
-  middle slices of the south row. A 10 um strip along the south edge holds the
-  port buffers. ``rst_n`` lies between the two groups of pins. AXI4-Lite, the
+  middle slices of the south row. A 10 um strip along the south edge holds no
+  cells, so every south pin runs straight up on M7 into the spine, where its
+  port buffer stands. ``rst_n`` lies between the two groups of pins. AXI4-Lite, the
   clocks, ``aresetn`` and the test pins are on the west edge at the spine's
   end.
 - Bumps lie on a 50 um grid, VDD and VSS alternating.
@@ -546,7 +547,7 @@ Top outline
 Four slices and three channels of 11.7 um take 4 x 200.2 + 3 x 11.7 = 836.1 um,
 and margins of 5.2 and 5.4 um give 846.7 um (a column pitch of 211.97 um, 368
 steps of the 0.576 um slice grid). Two slice rows, the spine and the
-port buffer strip take 2 x 142.6 + 100.4 + 10.3 = 395.8 um, and a 5.4 um
+pin strip take 2 x 142.6 + 100.4 + 10.3 = 395.8 um, and a 5.4 um
 margin on the north side gives 401.2 um, a ratio of 2.1. Every um that the
 slice grows in height adds 2 um to the die.
 

@@ -264,3 +264,80 @@ level.
      - 329 router markers
      - not recorded
      - ``jesolo_ec_route.rst``, ``signoff.rst``
+   * - T19
+     - jesolo_ec
+     - commit b938964
+     - placement, stopped in repair
+     - -2,254 (during repair)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T20
+     - jesolo_ec
+     - commit b938964
+     - placement
+     - -224.3
+     - -58.5
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T21
+     - jesolo_ec
+     - commit b938964
+     - placement
+     - -301.5
+     - -124.5
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T22
+     - jesolo_ec
+     - commit b938964
+     - detailed route
+     - -335.9 (placement)
+     - -86.7 (placement)
+     - not run
+     - up to 136% at the south row's foot, 145% in the spine
+     - 3,122 router markers
+     - not recorded
+     - ``jesolo_ec_place.rst``, ``jesolo_ec_route.rst``
+   * - T23
+     - jesolo_ec
+     - commit b938964
+     - placement
+     - -374.8
+     - -348.8
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T24
+     - jesolo_ec
+     - commit b938964
+     - final stage; no extraction
+     - -260.1 (placement)
+     - -109.5 (placement)
+     - not timed
+     - up to 133% at the south row's foot, 137% in the spine
+     - 266 router markers
+     - 21,584 (placed cells)
+     - ``jesolo_ec_place.rst``, ``jesolo_ec_route.rst``
+   * - T25
+     - jesolo_ec
+     - commit b938964
+     - GDS; no extraction
+     - -260.1 (placement, as T24)
+     - -109.5 (placement)
+     - not timed
+     - as T24
+     - 61 router markers
+     - 21,584 (placed cells)
+     - ``jesolo_ec_route.rst``

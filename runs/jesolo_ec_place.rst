@@ -228,3 +228,92 @@ and give-up stages. The miss is listed in
 routing and the fast corner were not run; a trial global route of T5 (not
 part of the flow) fitted the spine with 10 overflowing edges, with M4 at 44%
 and M6 at 48%.
+
+Placement density and the port strip (T19 to T25)
+-------------------------------------------------
+
+With the routed slice's views (T15 to T18) the worst path ran from the
+waiting slots to the give-up stage (``u_tracker.u_slots.owed[32]`` to
+``u_tracker.u_giveup.way[1]``, -306.9 ps), through eleven BUFx12f in a row.
+The placer had spread the tracker along the whole spine at a density of 0.4:
+the waiting slots' registers stood around x = 163 um, the row table's around
+721 um and the age matrix's around 655 um. Runs T19 to T23 were placement
+runs, T24 and T25 went on to routing (``jesolo_ec_route.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from T18
+     - WNS (ps)
+     - TNS (ns)
+   * - T19
+     - the tracker's and the ingress's registers in one placement region,
+       200 x 90 um in the middle of the spine
+     - stopped in repair at -2,254
+     - not recorded
+   * - T20
+     - density 0.6
+     - -224.3
+     - -58.5
+   * - T21
+     - density 0.6, south pins on every fourth M7 track (142 to 702 um), the
+       NoC port's control pins next to ``rst_n``
+     - -301.5
+     - -124.5
+   * - T22
+     - density 0.6, no cells in the port strip
+     - -335.9
+     - -86.7
+   * - T23
+     - density 0.6, strip rows only under the south control pins, which keep
+       their port buffers there
+     - -374.8
+     - -348.8
+   * - T24, T25
+     - no cells in the port strip
+     - -260.1
+     - -109.5
+
+The region of T19 closed its area to every other cell, the tracker's own
+logic and repair buffers among them, so those were placed around it; the
+run was stopped. A density of 0.6 alone (T20) packed the tracker and gave the
+best placed slack, but in T22 the same density left 3,122 router markers in
+the spine after two iterations, where 0.4 leaves a few hundred (T24). The
+wider pin window of T21 moved the response and fill data pins away from the
+banks and the fill buffer (``rsp_data`` -247 ps, ``frt_data`` into
+``u_fill.back_data`` -230 ps). Without port buffers in the strip (T22, T24)
+each input pin drives the wire across the south row itself, with the
+driving cell of the port budget, and the lookup inputs lose about 50 ps
+(``lkp_key`` to ``trk_go`` -277 ps in T22, -222 ps in T20), while the
+response outputs gain (``rsp_data`` -136 ps against -187 ps).
+
+Runs with the same settings and slightly different netlists move by 50 to
+150 ps here, because repair gives up on different ends, so single figures
+decide little. T24 is taken because it routes with no M7 short over the
+slices (``jesolo_ec_route.rst``); it places at -260.1 ps against -306.9 ps
+for T18. Its worst groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - T24 (ps)
+   * - ``u_axi_regs.hot_masks`` to the tracker's hot mask ``u_tracker.b_hot``
+     - -260.1
+   * - ``lkp_key`` through the hash to ``trk_go``, ``new_go`` and ``clk_en``
+     - -245.9
+   * - the ready logic and ``rst_n`` to ``lkp_ready``
+     - -214.4
+   * - the collector's bank selects and counts
+     - -212.6
+   * - tracker ops into the slices (``trk_set``)
+     - -201.5
+   * - ``rst_n`` to the slice reset copies
+     - -179.0
+   * - bank heads to ``rsp_data`` (389 ends)
+     - -172.8
+
+The fixes that these paths call for are still RTL work (a register between
+the slices and the banks, the ready logic and hash ahead of the input cycle's
+end), as listed under Open above.

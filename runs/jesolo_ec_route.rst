@@ -42,6 +42,18 @@ stage logs.
      - routed: 431 markers after two iterations, 329 after the router's
        mending; no extraction (155 faults); GDS; whole sign-off run in
        ``signoff.rst``. A clean CI clone rebuilt the same DEF byte for byte.
+   * - T22
+     - no cells in the port strip, placement density 0.6
+       (``jesolo_ec_place.rst``)
+     - 3,122 markers after two iterations, all in the spine; stopped after
+       the route
+   * - T24
+     - no cells in the port strip, density 0.4
+     - 362 markers after two iterations, 266 after the mending, all in the
+       spine; no M7 short over the slices; no extraction (134 faults)
+   * - T25
+     - as T24, detailed route ends after sixteen iterations
+     - 70 markers, 61 after the mending; no extraction (33 faults)
 
 Clock trees
 -----------
@@ -113,9 +125,61 @@ repair of the hook first routes the layout to its end, and on this layout it
 ran on at 1,500 to 1,800 markers an iteration; from T18 on the top gets no
 routed repair.
 
-T18 is the layout of record. Its picture (``jesolo_ec_route.png``) shows the
-M7 wires over slices 3 and 4 between the port strip and the spine. The
-routed top has 158,345 standard cells besides fill and taps, and the
+T18 was the layout of record until T25, and its whole sign-off run is in
+``signoff.rst``. It has 158,345 standard cells besides fill and taps, and the
 routed layout check passes its placement, supply, wiring and constraint
 items, with markers, extraction, setup and hold listed in
 ``signoff/pending``.
+
+Port strip without cells (T22 to T25)
+-------------------------------------
+
+Every south signal of T15 to T18 turned from its pin down into the port
+strip, to its port buffer, and back up onto M7, beside pins on every second M7
+track. T16's markers lay almost all on M7 over slices 3 and 4; after two
+iterations and the mending, T18 kept 37 M7 shorts there and about 390 markers
+in the spine (the section above called them all M7 shorts, which was wrong).
+From T22 on the strip has no rows, every port buffer stands in the spine, and
+each south pin runs straight up on M7. T24 then left no marker over the
+slices or in the strip:
+
+::
+
+  T18  431 markers before the mending, 329 after: 37 M7 shorts over slices
+       3 and 4, 197 in the spine at x = 650 to 700 um, 157 at 200 to 250 um
+  T24  362 before, 266 after, all in the spine, 331 at x = 200 to 250 um
+  T25   70 before,  61 after, all in the spine,  67 at x = 200 to 250 um
+
+Global routing still reports its tightest gcells at the foot of the south
+row (133% near 531.2, 10.3 um in T24), although the strip is empty and the
+detailed route leaves nothing there. The remaining markers sit at the mouth
+of the channel between slices 0 and 3 and in the west response bank
+(x = 200 to 250 um), as end-of-line keep-out, spacing and a few shorts on M2,
+M4 and M6. Density 0.6 (T22) left 3,122, above the lookup pins (x = 400 to 450 um) and
+at x = 600 to 650 um.
+
+More iterations help here, unlike over the slices in T16: sixteen took the
+route from 362 to 70 markers before the mending, for 33 minutes of detailed
+routing in place of 12. The 33 shorts left in T25 still stop the flow's
+extraction (RCX-0577), so the flow has no routed slack for the top. The
+fix it points to is a scripted ECO that rips up and reroutes the nets at the
+last markers; it has not been tried.
+
+Sign-off's placement check on T18 stopped without a verdict, on an index
+out of range in the stock legality check:
+
+::
+
+  RESULT 1 vector::_M_range_check: __n (which is 624) >= this->size() (which is 384)
+
+T18's rows lie in two groups, the strip and the spine, with a gap between
+them. On T24, whose rows are all in the spine, the same check passed
+(``signoff run --only placement``: 4 of 4 items passed). We take the gap to
+be the cause; the check's code was not read.
+
+T25 is the layout of record. Its picture (``jesolo_ec_route.png``) shows the
+south pins' M7 wires crossing slices 3 and 4 straight into the spine. Its
+clock tree has clk at 370 to 625 ps and an aclk chain of 18 buffers, 3.5 ps
+behind clk. The routed layout check passes its placement, supply, wiring and
+constraint items, with markers, extraction, setup and hold listed in
+``signoff/pending``. No sign-off run has been made on T25.

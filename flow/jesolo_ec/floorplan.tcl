@@ -90,13 +90,12 @@ foreach index {0 1 2 3 4 5 6 7} {
 }
 
 # ROWS
-# Cells go only into the spine and into the port strip under the south pins,
-# so rows elsewhere are removed and the channels stay plain.
-set pin_window_left [expr {$die_width / 2 - 150.0}]
-set pin_window_right [expr {$die_width / 2 + 150.0}]
-set strip_left [expr {$pin_window_left - 20.0}]
-set strip_right [expr {$pin_window_right + 20.0}]
-set strip_top [expr {$south_y - $row_halo}]
+# Cells go only into the spine, so rows elsewhere are removed and the channels
+# stay plain. The strip under the south pins holds no cells either: with a
+# buffer for every south port there (runs T15 to T18), each signal turned down
+# into the strip and back up onto M7, and the router left M7 shorts over the
+# middle slices of the south row. Without them (run T24) it left none. Each
+# south pin now runs straight up on M7 into the spine.
 set spine_row_bottom [expr {$spine_bottom + $row_halo}]
 set spine_row_top [expr {$spine_top - $row_halo}]
 foreach row [$block getRows] {
@@ -104,20 +103,6 @@ foreach row [$block getRows] {
   set bottom [expr {[$box yMin] / double($dbu)}]
   set top [expr {[$box yMax] / double($dbu)}]
   if {$bottom >= $spine_row_bottom && $top <= $spine_row_top} continue
-  if {$top <= $strip_top} {
-    set left [expr {max([$box xMin] / double($dbu), $strip_left)}]
-    set right [expr {min([$box xMax] / double($dbu), $strip_right)}]
-    set site [$row getSite]
-    set site_width [expr {[$site getWidth] / double($dbu)}]
-    set site_count [expr {int(floor(($right - $left) / $site_width)) - 1}]
-    set origin_x [expr {round(ceil($left / $site_width) * $site_width * $dbu)}]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set origin_y [$box yMin]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $site_count [$site getWidth]
-    continue
-  }
   odb::dbRow_destroy $row
 }
 

@@ -15,8 +15,8 @@ set bump_x0 [expr {round(($die_width - ($bump_columns - 1) * $bump_pitch) / 2 * 
 set bump_y0 [expr {round(($die_height - ($bump_rows - 1) * $bump_pitch) / 2 * 1000) / 1000.0}]
 
 # CORE GRID
-# M5 and M6 feed the rails in the spine and the port strip, M7 crosses the
-# slices and lands on their M6 supply pins, and M8 and M9 carry power alone.
+# M5 and M6 feed the rails in the spine, M7 crosses the slices and lands on
+# their M6 supply pins, and M8 and M9 carry power alone.
 define_pdn_grid -name core -voltage_domains Core -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -20,8 +20,8 @@ global_placement -density 0.4 -skip_io -random_seed 1
 stitch_top_chains 16 $last_slice
 
 # PORT BUFFERS
-# Every switching port gets its own buffer, in the port strip for the south pins
-# and at the spine's west end for the others.
+# Every switching port gets its own buffer, at the spine's south side for the
+# south pins and at the spine's west end for the others.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # TIMING-DRIVEN PLACEMENT

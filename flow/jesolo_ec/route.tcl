@@ -32,12 +32,12 @@ detailed_placement
 global_route -end_incremental
 
 # DETAILED ROUTE
-# Over the middle slices of the south row the south pins' wires need more M7
-# than there is, and further iterations only move the shorts there (10,300
-# after the second, 12,000 in the third of run T16), so the route ends after
-# two. The top gets no routed repair, which would first route on through every
-# iteration, and its setup and hold misses are listed.
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -droute_end_iter 2
+# Sixteen iterations leave 61 markers in the spine where two left 266 (runs
+# T25 and T24). The route ends there, so that a layout that does not close
+# ends in bounded time with its markers listed. The top gets no routed repair,
+# which would first route on through every iteration, and its setup and hold
+# misses are listed.
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1 -droute_end_iter 16
 set ::routed_repair 0
 run_hook after_route
 

@@ -161,9 +161,16 @@ at x = 600 to 650 um.
 More iterations help here, unlike over the slices in T16: sixteen took the
 route from 362 to 70 markers before the mending, for 33 minutes of detailed
 routing in place of 12. The 33 shorts left in T25 still stop the flow's
-extraction (RCX-0577), so the flow has no routed slack for the top. The
-fix it points to is a scripted ECO that rips up and reroutes the nets at the
-last markers; it has not been tried.
+extraction (RCX-0577), so the flow has no routed slack for the top.
+
+A trial ECO on T25's routed database (not part of the flow) destroyed the
+wires of the 58 nets at the markers, routed them globally again and ran the
+detailed router. Its first iteration found 1,273 violations, with wires of
+neighbouring nets moved, and after seven iterations it stood at 657; it was
+stopped. The markers come from a lack of room at the channel mouth rather
+than from the order in which nets were routed, so the fix they point to is
+room there: a placement blockage or a lower density in the spine beside the
+channel between slices 0 and 3.
 
 Sign-off's placement check on T18 stopped without a verdict, on an index
 out of range in the stock legality check:

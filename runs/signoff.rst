@@ -53,39 +53,89 @@ gate-level bench only); see ``jec_slice_route.rst``.
 Top
 ---
 
-Run T18's layout (commit 9729761, RTL of commit b938964), started with
-``--record``. The run had not ended when this record was written: the function checks, equivalence and the first
-layout checks had finished, and the timing of mode ``func`` at the fast
-corner had run for 20 minutes, one corner and mode at a time. So there is no
-verdict of a whole run of the top, and no row of the top in
-``signoff.csv``. What had finished:
+Run T18's layout (commit 9729761, RTL of commit b938964), with the
+configuration of commit bb35432 (the ``[[allow]]`` entry for the unread low
+AXI address bits, and ``patience = 3``), started with ``--record`` at the
+start of a session. After five hours it had reported every check but the
+constraint audit of mode ``shift`` (``sdc``, ``constrained``,
+``exceptions``), ``routing`` and ``clocks``, and the summary items after
+them; the audit of mode ``func`` alone had taken 79 minutes. The session
+ended the run there, so it printed no verdict line and wrote no row of the
+top into ``signoff.csv``. Its failures already decide the verdict: the top
+is not signed off. What it reported:
 
 ::
 
   PASS  lock         2 of 2 items passed
-  PASS  design       14 of 14 items passed
   PASS  size         2 of 2 items passed      (cells inside jec_slice not counted)
-  FAIL  structure    5 of 6 items passed
-        fail unread_input: 4 unread inputs not listed under [[allow]]
-        what = "unread_input": axi_araddr[0], axi_araddr[1], axi_awaddr[0],
-        axi_awaddr[1]
-  PASS  equiv        6 of 6 items passed      (scan_en = 0, test_mode = 0)
-  PASS  bench        16 of 16 items passed
-  PASS  coverage     3 of 3 items passed      (99.6% of lines, 99.3% of branches)
+  PASS  structure    7 of 7 items passed      (4 listed unread inputs)
+  PASS  design       14 of 14 items passed
+  PASS  crossings    2 of 2 items passed
   PASS  rtl          6 of 6 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  equiv        6 of 6 items passed      (scan_en = 0, test_mode = 0)
+  PASS  coverage     3 of 3 items passed
   PASS  gatesim      24 of 24 items passed
   PASS  mutants      2 of 2 items passed
+  FAIL  lvs          6 of 7 items passed
+        fail shorts: 74 shorts: net60669 to rsp_data[982], _027998_ to _040348_, ...
+  ERROR placement    3 of 4 items passed
+        error legal: check_placement gave no verdict
+  PASS  power        4 of 4 items passed
+  PASS  grid         7 of 7 items passed
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 113 pins over; worst output1414/A 0.537 ns (at most 0.32)
+  PASS  parasitics   3 of 3 items passed
+  FAIL  slack        24 of 36 items passed
+        fail setup/func/SS: -1.2828 ns, u_tracker.u_slots.owed[0] to
+             u_tracker.u_giveup.way[0]; 11602 of 68214 endpoints miss
+        fail output_setup/func/SS: -0.46147 ns, u_collector.port_select[2] to
+             rsp_data[33]; 508 of 1140 endpoints miss
+        fail hold/func/SS: -0.083539 ns, u_tracker.u_fetch.frq_tag[1] to a bank
+             entry's scan input; 3466 of 68214 endpoints miss
+        fail hold/func/FF: -0.079653 ns; 10769 of 68214 endpoints miss
+  PASS  corners      11 of 11 items passed
+  PASS  macros       7 of 7 items passed
+  FAIL  drc          3 of 10 items passed
+        fail rule/M4.S.2: 34 of 'Min. horizontal spacing between M4 : 40nm'
+             at (685.25, 184.14) and 33 more (and six more rules, M2 to V6,
+             all at the router's markers)
+        note: the deck ran on 697 of the die's 3485 windows
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 2.1929 % (at most 1.7), at rebuffer36353 (370.8, 155.3)
+        fail drop/VSS: 2.0947 % (at most 1.7), at input239 (592.7, 2.2)
 
-The structure failure is answered by the ``[[allow]]`` entry of commit
-bb35432, with its reason: every register is a whole word at a word address.
-Sign-off's own extraction of the routed top finished (168,646 nets), where
-the flow's extraction refuses the layout's shorts, so the timing checks were
-running on real parasitics. The layout checks (routing, DRC, LVS, grid, IR
-drop, timing, clocks) had not reported; the router's 329 markers over the
-south row's middle slices will fail routing and DRC.
+What the failures come from:
 
-Surviving mutants of this run, which call for sharper bench checks: a clock
-enable of the ingress held at 1 (control), a waiter count bit of the tracker's
-row table held at 0 (control), the maintenance state decode of the wake state
-inverted, a slice's sector gate enable with its reset term inverted, a bank's
-count bit held at 0, and one bit of the BIST-done record held at 1.
+- Setup and output setup: the top's paths that ``jesolo_ec_place.rst``
+  lists, made worse by the clock tree, which puts the top's registers 420 to
+  670 ps behind the clock pin to match the slices' own trees. Hold: the top
+  gets no hold repair (``jesolo_ec_route.rst``); six of the ten worst hold
+  paths at the fast corner end at scan inputs.
+- LVS shorts and DRC: the 329 router markers that T18 left.
+- Placement: the stock legality check stopped on an index out of range on
+  T18's rows, which lie in two groups (``jesolo_ec_route.rst``). On the
+  floorplan of T24 and T25, with every row in the spine, the same check
+  passed.
+- Slew: 113 pins at the slow corner. The worst is the input of a port buffer
+  in the strip (``output1414`` at 396.6, 2.2 um), at the end of its wire
+  across the south row; the next is a buffer at the spine's south edge.
+- IR drop: the top's share of the drop is 1.7% of each rail; the worst
+  points lie at the spine's south edge and in the port strip, which T25
+  leaves empty.
+
+Sign-off's own extraction of the routed top succeeded, where the flow's
+refuses the layout's shorts, so these slacks rest on extracted parasitics.
+The top's own cells draw 77.1 mW by sign-off's power run, with each slice
+counted at the 11.07 mW of its own run.
+
+No sign-off run has been made on T25, the layout of commit eee0ae5. A whole
+run of the top takes more than five hours on this machine, so it must start
+at the beginning of a session.
+
+Surviving mutants of the top's runs, which call for sharper bench checks: a
+clock enable of the ingress held at 1 (control), a waiter count bit of the
+tracker's row table held at 0 (control), the maintenance state decode of the
+wake state inverted, a slice's sector gate enable with its reset term
+inverted, a bank's count bit held at 0, and one bit of the BIST-done record
+held at 1.

@@ -58,8 +58,10 @@ module jec_collector
 
   logic [1:0] reported;
 
+  // The copies load from the op history, which a core reset clears at the same edge, so they
+  // are cleared there too. A stale select would write the response of a dropped op into a bank.
   always_ff @(posedge clk) begin
-    select_copy <= {SLICE_SELECT_COPIES{response_select_early}};
+    select_copy <= {SLICE_SELECT_COPIES{core_rst_n ? response_select_early : {NUM_SLICES{1'b0}}}};
     response_replay <= response_replay_early;
     reported <= {release_east, release_west};
   end

@@ -2023,6 +2023,36 @@ module jesolo_ec_tb;
     wait_axi_phase();
   endtask
 
+  // Hits are offered one a cycle from a quiet block, in turn to every slice, and rst_n is sampled
+  // low offset edges after the first is taken. The hit offered at the reset edge is dropped by the
+  // block and taken after the sweep.
+  task automatic hit_stream_reset(input int offset, input bit hold_responses);
+    int first;
+    longint taken_before;
+    first = int'(random_below(32'(working.size())));
+    taken_before = u_driver.accepted_count;
+    if (hold_responses) begin
+      u_monitor.stall_until = now_edge + 100000;
+    end
+    for (int index = 0; index <= offset; index++) begin
+      lookup(working[(first + index) % working.size()], 4'b1111);
+    end
+
+    cycles(offset);
+    rst_request = 1'b0;
+    @(posedge clk);
+    rst_request = 1'b1;
+    if (u_driver.accepted_count - taken_before != offset) begin
+      fail($sformatf("%0d hits taken in the %0d cycles before the reset, expected one a cycle",
+                     u_driver.accepted_count - taken_before, offset));
+    end
+
+    cycles(4);
+    u_monitor.stall_until = now_edge;
+    wait_core_ready("after a one-cycle reset in a hit stream");
+    enable_checkpoint();
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     logic [1:0] response;
@@ -2153,6 +2183,24 @@ module jesolo_ec_tb;
     expect_read(REG_STATUS, 32'h0000_0003, RESP_OKAY, "STATUS after a one-cycle reset", 32'h0000_FF0F);
     enable_checkpoint();
     random_traffic(800, 70, 1);
+
+    // The stream's first hit is taken at edge 0 and leaves the port at edge 8. Offsets 0 to 8 move
+    // it through every stage, and from offset 8 on every stage holds a hit.
+    drain("before the hit stream resets");
+    build_working_set(2, 17);
+    for (int offset = 0; offset < 16; offset++) begin
+      section($sformatf("one-cycle reset in a hit stream, offset %0d", offset));
+      warm(4'b1111, "hit stream warm-up");
+      hit_stream_reset(offset, 1'b0);
+    end
+
+    // Responses reach a bank from edge 7 on, and with rsp_ready low they stay there.
+    for (int offset = 7; offset < 16; offset++) begin
+      section($sformatf("one-cycle reset in a hit stream with rsp_ready low, offset %0d", offset));
+      warm(4'b1111, "hit stream warm-up");
+      hit_stream_reset(offset, 1'b1);
+    end
+    warm(4'b1111, "after the hit stream resets");
   endtask
 
   // RUN: AXI RESET

@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -15,12 +16,15 @@ args = parser.parse_args()
 
 # DEF WITH THE KIT'S LAYER MAP
 # Every LEF is named here, so nothing depends on the folder of the DEF. Cells
-# come in as ghost cells, which the GDS libraries then fill.
+# come in as ghost cells, which the GDS libraries then fill. The reader takes a
+# relative LEF path from the DEF's folder and puts an empty stand-in in place
+# of a macro that it cannot find, which then lands mirrored at the wrong place,
+# so every path is made absolute first.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = args.lef
+lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2
 

@@ -227,15 +227,17 @@ equiv-$$($(1)_SHORT): $$($(1)_DIR)/6_final.def
 	SYNTH_STAGES=$$($(1)_DIR)/1_synth_stages \
 	$$(call equiv_run,$(1),$$($(1)_DIR)/6_final.v,$$($(1)_DIR)/equiv,1)
 
-# Every run goes ahead after a failed one; the target fails if any did.
+# Every run goes ahead after a failed one; the target fails if any did. The
+# bench ends a failed run normally, so a run passes only with its BENCH PASS line.
 bench-$$($(1)_SHORT):
 	@top=$$$$($$(call bench_field,$(1),top)) && files="$$$$($$(call bench_field,$(1),files))" \
 	  && runs="$$$$($$(call bench_field,$(1),runs))" && timescale=$$$$($$(call bench_field,$(1),timescale)) || exit 1; \
-	failed=""; \
+	failed=""; log=$$$$(mktemp); \
 	while read -r plusargs; do \
 	  echo "== $(1) $$$$plusargs"; \
-	  $$(call sim_run,$$$$top,$$$$files,$$$$plusargs,$$(KIT_SIM_MODELS),$$$$timescale) < /dev/null || failed="$$$$failed $$$${plusargs%% *}"; \
-	done <<< "$$$$runs"; \
+	  $$(call sim_run,$$$$top,$$$$files,$$$$plusargs,$$(KIT_SIM_MODELS),$$$$timescale) < /dev/null 2>&1 | tee $$$$log; \
+	  if [ $$$${PIPESTATUS[0]} -ne 0 ] || ! grep -q '^BENCH PASS' $$$$log; then failed="$$$$failed $$$${plusargs%% *}"; fi; \
+	done <<< "$$$$runs"; rm -f $$$$log; \
 	if [ -n "$$$$failed" ]; then echo "BENCH $(1) failed runs:$$$$failed"; exit 1; fi
 endef
 

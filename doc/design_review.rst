@@ -11,7 +11,9 @@ made to the plan (row entries as fetch entries, the reservation at admission,
 holding reports during give-up, the hand-over of freed ways, the report queue
 and the stretched slice reset) were reviewed again by a reviewer with no part
 in them, who worked cases through them and ran the testbench on a copy; R1 to
-R6 are its findings. Every fix below is part of the
+R6 are its findings. A later trial of a port stage behind the response banks
+was reviewed the same way, with directed tests on copies; R7 and R8 are its
+findings. Every fix below is part of the
 `specification <specification.rst>`__.
 
 The last column names the testbench run, protocol model or flow run that
@@ -310,3 +312,28 @@ the run records.
      - minor
      - None needed: the specification asks for at least 8 (D5).
      - testbench ``core_reset``
+   * - R7
+     - A one-cycle ``rst_n`` in a stream of hits, with a hit five or more
+       edges past acceptance. The collector's select copies have no reset
+       and load the op history at the edge that clears it, so the dropped
+       hit's response is written into a bank and offered under an ID that is
+       not outstanding. The bank count then wraps and ``lkp_ready`` never
+       rises again. Found by the review of the port-stage trial (R8).
+     - serious
+     - The select copies are cleared by the core reset.
+     - testbench ``core_reset``, sections "one-cycle reset in a hit stream"
+       (offsets 0 to 15, ``rsp_ready`` high and low); the RTL without the fix
+       fails from offset 5 on
+   * - R8
+     - A two-entry port stage behind the banks, so that the ``rsp_`` outputs
+       come straight from a register and ``rsp_ready`` reaches only clock
+       gate enables and control flops. As tried, the drain before a sweep or
+       BIST did not count the stage (a sweep started with two responses
+       held), ``rsp_ready`` still drove 64 select copies, and the stage
+       brings the hit latency to the limit of 9 and 5,500 cells to the top.
+     - serious
+     - The stage is not part of the committed design: placed with the
+       committed flow it gave -374.7 ps and -347 ns against -260.1 ps and
+       -109.5 ns without it (runs T26, T24). Any later version must count the
+       stage in the drain and gate the select copies.
+     - top placement runs (``runs/jesolo_ec_place.rst``)

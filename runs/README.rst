@@ -341,3 +341,58 @@ level.
      - 61 router markers
      - 21,584 (placed cells)
      - ``jesolo_ec_route.rst``
+   * - T26
+     - jesolo_ec
+     - trial 03:38 (port stage)
+     - placement
+     - -374.7
+     - -347.1
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T27
+     - jesolo_ec
+     - trial 03:38 (port stage)
+     - placement
+     - -621.3
+     - -453.6
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T28a
+     - jesolo_ec
+     - commit b938964
+     - placement
+     - -261.6
+     - -89.6
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T28b
+     - jesolo_ec
+     - commit b938964
+     - placement
+     - -298.6
+     - -102.4
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T29
+     - jesolo_ec
+     - this record's commit
+     - GDS; no extraction
+     - -332.2 (placement)
+     - -77.2 (placement)
+     - not timed
+     - congestion report as T24, tightest at the channel mouth (x = 205 um)
+     - 20 router markers, two of them M7 shorts between NoC port nets
+     - not recorded
+     - ``jesolo_ec_place.rst``, ``jesolo_ec_route.rst``

@@ -317,3 +317,92 @@ for T18. Its worst groups:
 The fixes that these paths call for are still RTL work (a register between
 the slices and the banks, the ready logic and hash ahead of the input cycle's
 end), as listed under Open above.
+
+Port stage, strip buffers and repair effort (T26 to T29)
+--------------------------------------------------------
+
+T26 tried the RTL fixes that T24's list calls for, on a trial RTL that was
+not committed: a two-entry port stage behind the banks, so that ``rsp_data``
+comes straight from a register and ``rsp_ready`` reaches only clock gate
+enables and a few flops (hit latency 9); a copy of the hot masks on ``aclk``
+that may stand beside the tracker; and the slice reset copies taken from the
+registered core reset. Synthesis gave 83,863 cells (78,631 without them).
+T27 added, to the same netlist, strip rows under the lookup pins with a fixed
+BUFx12f above each lookup input, ``rsp_ready`` and ``rst_n``. T28a and T28b
+kept T24's netlist and floorplan and changed only the repair: T28a repaired
+setup first with the late delays scaled to 80% and 90%, and then with the
+constraints' own, because repair does least on a clock missed by more than a
+tenth of its period; T28b ran the placement at high effort. T29 is the
+committed RTL of this record (T24's, with the select-copy reset of R7 in
+``doc/design_review.rst``) on the committed flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from T24
+     - WNS (ps)
+     - TNS (ns)
+     - Ends under 0
+   * - T26
+     - port stage, hot-mask copy, reset copies (trial RTL)
+     - -374.7
+     - -347.1
+     - 3,454
+   * - T27
+     - as T26, and strip buffers for the input-cycle ports
+     - -621.3
+     - -453.6
+     - not counted
+   * - T28a
+     - repair in steps at 80%, 90% and 100% of the late delays
+     - -261.6
+     - -89.6
+     - not counted
+   * - T28b
+     - placement and repair at high effort
+     - -298.6
+     - -102.4
+     - not counted
+   * - T29
+     - select copies cleared by the core reset (committed RTL)
+     - -332.2
+     - -77.2
+     - not counted
+
+None of them is a step forward. In T26 the port stage met its own aim only
+in part, and the rest of the spine got worse:
+
+- ``rsp_data`` still missed by up to 139.7 ps (276 ends). The output
+  registers stood about 300 um from their pins, behind chains of BUFx3 at
+  110 to 127 ps a stage.
+- ``rsp_ready`` missed by up to 127 ps into the 64 copies of the spare
+  register's select, which the trial left on the ready path.
+- The hot-mask copy stayed beside the AXI slave, 434 um from ``b_hot``
+  (-364.2 ps).
+- The slices' responses into the bank heads fell to -303.9 ps (1,075 ends)
+  and the buses into the slices to -232.4 ps (983 ends).
+
+The flow's report of failing paths on T26 shows why: the buses into the
+slices run 400 to 650 um at about 1 ps/um, where the estimate's best
+repeated wire takes 0.33 ps/um. The repair took the clock to be out of reach
+("at the pace of the first steps over 10 % of the period would stay missed"),
+took fewer steps and left those wires with small buffers. The lookup inputs
+reach the spine's south edge only about 270 ps after their 286 ps budget
+(88 ps in the pin's own drive of the 30 fF wire over the south row, 185 ps in
+the first buffer, whose input slew is 236 ps), which leaves about 110 ps of
+the input cycle for the hash and the admission logic.
+
+T27's fixed strip buffers did bring the lookup inputs to the spine sooner,
+but the soft blockage let the repair put the hash's first XOR into the strip,
+where it drove the wire over the south row (243 ps), and the fill return
+inputs fell to -621.3 ps. With a hard blockage the run stopped at the
+legality check, since the fixed buffers lay under it. T28a's steps gained
+18% of TNS and nothing at the worst end, and T28b neither; both are within
+the spread of the runs above. T29, one small RTL change away from T24, places
+72 ps worse and 32 ns better, which shows that spread again.
+
+None of these changes is kept. What the records now point at is the
+placement of the spine's registers and the repair's buffering of its long
+wires, more than the RTL: a repeated wire at the estimate's best would give
+the buses into the slices and the bank heads 200 to 300 ps back.

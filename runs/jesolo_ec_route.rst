@@ -189,4 +189,33 @@ south pins' M7 wires crossing slices 3 and 4 straight into the spine. Its
 clock tree has clk at 370 to 625 ps and an aclk chain of 18 buffers, 3.5 ps
 behind clk. The routed layout check passes its placement, supply, wiring and
 constraint items, with markers, extraction, setup and hold listed in
-``signoff/pending``. No sign-off run has been made on T25.
+``signoff/pending``. The sign-off run on T25 is in ``signoff.rst``.
+
+Layout of the committed RTL (T29)
+---------------------------------
+
+T29 is T25's flow on the RTL with the select copies cleared by the core reset
+(R7 in ``doc/design_review.rst``). The small netlist change moved the whole
+placement (``jesolo_ec_place.rst``), and the route came out differently:
+
+::
+
+  T29  651 violations after the second iteration, 605 after the sixteenth,
+       20 markers after the mending
+
+Nearly all of the 605 were two M7 shorts over the south row, counted along
+their whole length: ``frq_key[19]`` against ``frt_mask[0]`` at x = 562.9 um
+and ``frt_tag[0]`` against ``frq_key[21]`` at x = 565.4 um, on either side of
+the supply strap at 564.7 um. Those four pins lie 3 to 7 um west of it, with
+another strap at 559.3 um among them, and their wires jog east over the slice
+on their way to the spine. The mending left
+20 markers, the two shorts among them, and the final stage's extraction
+refuses the shorts and one open net (RCX-0577), so the flow has no routed
+slack for T29 either. The clock-tree stage reads -858.7 ps and -5,186 ns
+(T25: -860.3 ps, -6,359 ns) with the tree balanced against the slices' roots.
+
+The two shorts point at the pin order rather than at the spine: pins that
+sit close to an M7 strap must share the tracks beside it. Leaving the pin
+slots next to each M7 strap empty is the fix this calls for; it moves every
+south pin and has not been tried. T29 is the layout of the committed design;
+the sign-off figures of the top are still those of T25.

@@ -21,7 +21,9 @@ covers the finding, and for D1 to D10 what it gave when last run. Every
 testbench run named there passed on commit b938964, in the simulator
 (``make bench-top``) and in the sign-off command's bench, mutant and coverage
 runs of both levels; both protocol models passed ``make model`` and caught
-each of their planted faults. Other results are reported in the README and
+each of their planted faults. The sections added for R7 passed on commit
+6fdb5dc, in the simulator and in the sign-off command's bench, mutant and
+coverage runs of the top. Other results are reported in the README and
 the run records.
 
 .. list-table::

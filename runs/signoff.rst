@@ -53,6 +53,79 @@ gate-level bench only); see ``jec_slice_route.rst``.
 Top
 ---
 
+Run T25
+~~~~~~~
+
+Run T25's layout (commit eee0ae5, RTL of commit b938964), with its GDS
+streamed again by the corrected GDS script of commit 268b905, started with
+``signoff run signoff/jesolo_ec.toml -j 8 --record`` at 04:25.
+The session stopped the run after nearly five hours. By
+then it had reported the checks below. LVS, macros, IR drop, the constraint
+audits of both modes, routing and clocks had not reported, so the run
+printed no verdict line and wrote no row of the top into ``signoff.csv``. A
+second run of the audits, routing and clocks alone (``--only
+sdc,constrained,exceptions,routing,clocks -j 4``), started at 06:15 beside
+it, had reported nothing either. The failures below already decide the
+verdict: the top is not signed off.
+
+::
+
+  PASS  lock, size, design, structure, bench, coverage, equiv, rtl, gatesim,
+        mutants, placement, grid, crossings, corners, power
+  FAIL  drc          3 of 5 items passed
+        fail rule/M4.S.2: 6 at (232.80, 212.17) and 5 more
+        fail rule/M6.S.2: 4 at (233.94, 218.51) and 3 more
+        note: the deck ran on 697 of the die's 3485 windows
+  FAIL  electrical   6 of 13 items passed
+        fail slew/func/SS: 229 pins over; worst load_slew54562/A 0.634 ns
+             (at most 0.32), frt_data[98] 0.446 ns
+        fail port_buffers: 7 ports meet logic with no buffer: frt_data[127], ...
+  FAIL  parasitics   0 of 3 items passed
+        fail SS: 1 of 169394 loaded nets have no or partial parasitics: net3622
+  FAIL  slack        24 of 36 items passed
+        fail setup/func/SS: -1.0571 ns, u_collector.select_copy[7] to
+             u_collector.done_cor_words[5]; 13188 of 68214 endpoints miss
+        fail output_setup/func/SS: -0.62397 ns, a bank head to rsp_data[553];
+             640 of 1140 endpoints miss
+        fail hold/func/SS: -0.076982 ns, u_tracker.u_fetch.frq_key[21] to a
+             bank entry's scan input; hold/func/FF -0.070671 ns, 7836 ends
+
+A first start on T25's GDS as the flow had streamed it stopped at LVS:
+
+::
+
+  FAIL  lvs          1 of 3 items passed
+        fail gds/cells: 8 cells differ between the GDS and the database:
+             g_slice[0].u_slice (jec_slice) is not at its place in the GDS,
+             g_slice[3].u_slice, g_slice[4].u_slice, g_slice[7].u_slice ...
+        error run: the connections were not traced, since the cells differ
+
+The layout reader of the GDS script had taken the slice's LEF path from the
+DEF's folder, found no LEF and mirrored an empty stand-in for each of the
+four south-row slices about the wrong origin. With absolute paths (commit
+268b905) the reader finds the LEF; that run was stopped and the whole run
+started again on the corrected GDS.
+
+What the failures come from:
+
+- Setup: the worst path at the slow corner runs from the collector's select
+  copies to ``done_cor_words`` through about 25 buffers, most of them BUFx2
+  to BUFx5 added for slew, for 1.6 ns of data path; its launch clock is 87 ps
+  later than its capture clock. The spine's long wires run at about three
+  times the best repeated wire (``jesolo_ec_place.rst``), and the top gets no
+  repair after routing. Output setup: the bank heads to ``rsp_data``.
+- Hold: the top gets no hold repair; the worst paths end at scan inputs of
+  the bank entries.
+- Slew: 229 pins at the slow corner, the worst on a buffer in the spine and
+  on ``frt_data`` inputs; seven ``frt_data`` inputs meet logic with no
+  buffer.
+- Parasitics: one net (``net3622``) is open at a router marker.
+- DRC: spacing on M4 and M6 at the router's markers at the mouth of the
+  channel between slices 0 and 3 (x = 217 to 234 um).
+
+Run T18
+~~~~~~~
+
 Run T18's layout (commit 9729761, RTL of commit b938964), with the
 configuration of commit bb35432 (the ``[[allow]]`` entry for the unread low
 AXI address bits, and ``patience = 3``), started with ``--record`` at the
@@ -128,10 +201,6 @@ Sign-off's own extraction of the routed top succeeded, where the flow's
 refuses the layout's shorts, so these slacks rest on extracted parasitics.
 The top's own cells draw 77.1 mW by sign-off's power run, with each slice
 counted at the 11.07 mW of its own run.
-
-No sign-off run has been made on T25, the layout of commit eee0ae5. A whole
-run of the top takes more than five hours on this machine, so it must start
-at the beginning of a session.
 
 Surviving mutants of the top's runs, which call for sharper bench checks: a
 clock enable of the ingress held at 1 (control), a waiter count bit of the

@@ -53,6 +53,33 @@ gate-level bench only); see ``jec_slice_route.rst``.
 Top
 ---
 
+Run T29, partial
+~~~~~~~~~~~~~~~~
+
+Run T29's layout (commit 7a0d4c3, rebuilt from the committed files on a new
+machine), with the checks that no earlier run of the top had reported, plus
+parasitics, slack and electrical: ``signoff run signoff/jesolo_ec.toml
+--only lvs,macros,ir,sdc,constrained,exceptions,routing,clocks,parasitics,slack,electrical
+-j 12``, started at 15:20. The command ran its timing one mode and corner at
+a time, about 20 minutes each, and it was stopped at 17:06 so that its
+figures could be recorded. By then it had printed one verdict:
+
+::
+
+  PASS  macros       7 of 7 items passed, 3308 s
+        note: fakeram7_64x28 is not placed at this level, so its views were not compared
+
+The command's own extraction of T29 ran to the end (167,718 nets), where the
+flow's extraction refuses the routed top (``jesolo_ec_route.rst``). Its
+parasitics verdict had not printed. The timing reports that it had written
+for mode ``shift`` were read by hand, with no verdict from the command:
+setup met at the slow and typical corners (+5.87 ns and +5.90 ns at
+100 MHz), and hold missed, -48.7 ps at the slow corner (10 paths, the worst
+from ``scan_in[16]`` to ``u_axi_regs.write_address[8]``) and -41.2 ps at the
+typical one. The slow corner's slew report shows the worst pin at 1.04 ns
+against 0.32 ns. LVS, IR drop, the constraint audits, routing and clocks are
+still without a verdict on any layout of the top.
+
 Run T25
 ~~~~~~~
 

@@ -129,6 +129,11 @@ module jesolo_ec_tb;
     .frt_credit(frt_credit)
   );
 
+  bind jec_slice jec_slice_clock_probe u_clock_probe (
+    .clk(clk),
+    .clk_en(clk_en)
+  );
+
   jec_axi_master u_axi (
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
@@ -1094,6 +1099,7 @@ module jesolo_ec_tb;
     longint start_enables;
     longint start_taken;
     longint start_fetches;
+    longint start_clock_edges [SLICES];
 
     watchdog_cycles = 16000;
     strict = 1'b1;
@@ -1107,6 +1113,9 @@ module jesolo_ec_tb;
     start_taken = u_monitor.taken;
     start_fetches = fetches_total;
     start_ns = $realtime;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      start_clock_edges[slice] = jec_macro_counts_pkg::slice_clock_edges[slice];
+    end
     for (int cycle = 0; cycle < 1500; cycle++) begin
       @(posedge clk);
       if (lkp_ready !== 1'b1) begin
@@ -1120,6 +1129,13 @@ module jesolo_ec_tb;
     end
     if (u_monitor.taken != start_taken || fetches_total != start_fetches) begin
       fail("responses or fetches while idle");
+    end
+    // With no op in any slice, every slice gate stays closed.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (jec_macro_counts_pkg::slice_clock_edges[slice] != start_clock_edges[slice]) begin
+        fail($sformatf("slice %0d clock enabled at %0d of 1500 idle edges", slice,
+                       jec_macro_counts_pkg::slice_clock_edges[slice] - start_clock_edges[slice]));
+      end
     end
     $display("FIGURE idle_start_ns %0.3f", start_ns);
     $display("FIGURE idle_end_ns %0.3f", end_ns);
@@ -1838,6 +1854,36 @@ module jesolo_ec_tb;
       end
       release_withheld();
       drain("give-up races");
+    end
+
+    // Thirty-one rows are held pending one after another, and the last eight take four more
+    // lookups each while their fills are held, so that their row entries count five waiters.
+    // An entry whose count goes wrong can leak, which the admission check below shows.
+    section("five waiters on the high row entries");
+    begin
+      logic [31:0] key;
+      string tags;
+      int id;
+      u_noc.latency_min = 20;
+      u_noc.latency_max = 20;
+      tags = "";
+      for (int row = 0; row < 31; row++) begin
+        key = make_key(row % TABLES, row % SLICES, 8 + row / SLICES, 2000 + row, 19);
+        u_noc.withheld[key] = 1'b1;
+        mark = now_edge;
+        issue(key, 4'b0001, id);
+        wait_fetch(key, mark);
+        if (row >= 23) begin
+          for (int count = 0; count < 4; count++) begin
+            lookup(key, 4'b0001);
+          end
+          tags = {tags, $sformatf(" %0d", u_noc.fetch_tag[key])};
+        end
+      end
+      wait_outstanding(31 + 8 * 4, "five waiters on a row");
+      $display("five waiters on the rows of fetch tags%s", tags);
+      release_withheld();
+      drain("five waiters on a row");
     end
     admission_check("after the give-up races", 17);
 
@@ -2575,8 +2621,20 @@ module jesolo_ec_tb;
     drain("rows after BIST");
     expect_read(REG_CTRL, 32'd0, RESP_OKAY, "CTRL reads zero");
 
+    // One stuck bit in each slice, in its tag, data or check macros: every slice fails.
+    section("bist with a stuck-at bit in every slice");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int kind;
+      kind = slice % 3;
+      jec_macro_counts_pkg::add_stuck_bit(kind, slice, (kind == jec_macro_counts_pkg::KIND_TAG) ? 3 + 7 * slice :
+                                          100 + 19 * slice, (5 * slice + 1) % ((kind == 0) ? 28 : 32), slice % 2 == 0);
+    end
+    maintenance(32'h2, "BIST with a stuck-at bit in every slice", 32'h4, 8'hFF);
+    jec_macro_counts_pkg::clear_stuck_bits();
+
     section("bist with faulty reads");
     // One read of a data macro of slice 5 and one of a tag macro of slice 1 return a wrong bit.
+    // The six slices that pass this time must have their BIST_FAIL bits cleared.
     jec_macro_counts_pkg::arm_read_flip(jec_macro_counts_pkg::KIND_DATA, 5, "", 128'd1 << 77);
     jec_macro_counts_pkg::arm_read_flip(jec_macro_counts_pkg::KIND_TAG, 1, "", 128'd1 << 3);
     maintenance(32'h2, "BIST with faults", 32'h4, 8'b0010_0010);
@@ -2637,6 +2695,27 @@ module jesolo_ec_tb;
       default: fail({"unknown test ", test_name});
     endcase
     end_run(test_name);
+  end
+
+endmodule
+
+// SLICE GATE PROBE
+// Bound into every slice rather than reached by path, because the generate scopes of the
+// top lose their names in a netlist while the slice keeps its ports.
+module jec_slice_clock_probe (
+  input logic clk,
+  input logic clk_en
+);
+  int slice;
+
+  initial begin
+    slice = jec_macro_counts_pkg::slice_of_path($sformatf("%m"));
+  end
+
+  always @(posedge clk) begin
+    if (clk_en === 1'b1) begin
+      jec_macro_counts_pkg::count_slice_clock(slice);
+    end
   end
 
 endmodule

@@ -53,35 +53,99 @@ Tests added after M1 and M3
 - Replacement rounds in sets 40 to 43 of every slice: each way made least
   recently used in turn and replaced, a pinned least-recent way skipped, and a
   released second victim missing afterwards.
+- During the idle run's 1,500 quiet cycles every slice's ``clk_en`` port must
+  stay low, since no op is in any slice. A probe bound into ``jec_slice``
+  counts the edges at which the port is high, so the check needs no path into
+  the top and runs on netlists as well. This kills the wake-state decode and
+  the ingress ``clk_en`` term held at 1 (see below).
+- A self-test with one stuck bit in every slice now runs before the one with
+  faulty reads, so slices 0, 2, 3, 4, 6 and 7 fail and then pass, and their
+  ``BIST_FAIL`` bits must clear. This kills a BIST-done record bit held at 1.
+- 31 rows held pending one after another, the last eight with four more
+  lookups each, so that their row entries (``frq_tag`` 22 to 24 and 26 to 30
+  in the present RTL) count five waiters at once. The admission check that
+  follows must still admit 32 misses. This kills row 30's waiter count bit 2
+  held at 0.
 
 Survivors of M2
 ---------------
+
+The top's sign-off runs left the same survivors, less the ``b_row`` mutant
+and with a BIST-done record bit held at 1 in addition. The new tests above
+kill four of those six.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no test catches it
-   * - ``jec_maint.sv``: ``state == WAKE`` inverted
-     - Slice clocks stay open while ready, which costs power only, and a
-       sweep or self-test starts one cycle later. The specification bounds
-       neither, so no port shows it.
-   * - ``jec_slice_read.sv``: ``~rst_n`` inverted in a read-stage gate enable
-     - The flops behind it then load every cycle. They have no reset and the
-       response uses them only in the cycle after a read. Power only.
+     - Status
+   * - ``jec_maint.sv``: ``state == WAKE`` inverted in ``slices_awake``
+     - Killed. Every slice clock then stays open while the block is ready,
+       which the idle run's gate check sees.
+   * - ``jec_slice_read.sv``: ``~rst_n`` inverted in a sector's read-stage
+       gate enable
+     - Open, equivalent at every observable point. The sector's syndrome
+       registers then load on every slice clock edge. They have no reset,
+       and a response uses them only after the sector was read the edge
+       before, so data, flags, counters and macro enables are unchanged. The
+       slice clock is stopped when idle, so the extra clocking costs power
+       only under traffic, and no limit applies to a single unit gate.
    * - ``jec_tracker.sv``: ``b_row[1]`` inverted while ``a_valid`` is low
-     - Every use of ``b_row`` is qualified by ``b_valid``. Equivalent, but the
-       proof did not finish on a design of this size.
-   * - ``jec_resp_bank.sv``: ``count_if_taken[3]`` stuck at 0
-     - Needs a full bank of 9 and a tenth response, which admission never
-       allows.
+     - Open. Every use of ``b_row`` is qualified by ``b_valid``. Equivalent,
+       but the proof did not finish on a design of this size.
+   * - ``jec_resp_bank.sv``: ``count_if_taken[3]`` stuck at 0 (west bank)
+     - Open, unreachable. The bit is set only when a response is written
+       into a bank that holds 9 while its head is taken. That response was
+       reserved at acceptance, so 10 entries would be reserved in one half,
+       which admission forbids (sections ce-6 and ce-7 check the bound). A
+       probe on the banks over the backpressure, hits and workload runs saw
+       9 held but never a write into a full bank.
    * - ``jec_ingress.sv``: a slice's ``clk_en`` term stuck at 1
-     - The slice's gate stays open. Power only: the memory models see only
-       the memories' own enables.
+     - Killed. The slice's gate stays open, which the idle run's gate check
+       sees.
    * - ``jec_tracker_rows.sv``: bit 2 of row 30's waiter count stuck at 0
-     - Open: no test puts four or more waiting lookups on the row entry whose
-       ``frq_tag`` is 30. Holding 31 misses and putting five lookups on that
-       row would catch it.
+     - Killed by the five-waiter section of the tables run: the entry is
+       never freed and admission takes 31 misses.
+   * - ``jesolo_ec.sv``: ``bist_done_seen[3]`` stuck at 1
+     - Killed. Slice 3's sticky fail from the previous self-test is recorded
+       again when the next one starts.
+
+Each mutant was applied by hand to a copy of ``rtl/`` outside the
+repository (for the west bank and row 30 only those instances, for the
+sector gate every slice's sector 2, for the ingress term every slice) and
+the bench of this change was run on the copy, with these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run and section
+     - Result on the mutant
+   * - ``state == WAKE`` inverted
+     - idle, idle window
+     - ``slice 0 clock enabled at 1500 of 1500 idle edges``, the same for
+       slices 1 to 7
+   * - ``clk_en`` term stuck at 1
+     - idle, idle window
+     - ``slice 0 clock enabled at 1500 of 1500 idle edges``, the same for
+       slices 1 to 7
+   * - ``bist_done_seen[3]`` stuck at 1
+     - bist, "bist with faulty reads"
+     - ``BIST with faults: BIST_FAIL 00101010, expected 00100010``
+   * - row 30's waiter count bit 2 stuck at 0
+     - tables, admission check after "five waiters on the high row entries"
+     - ``after the give-up races: 31 misses admitted with every fill held
+       back, expected one per row entry (32)``
+   * - sector gate reset term inverted
+     - all twelve runs
+     - BENCH PASS in every run (survives)
+   * - ``count_if_taken[3]`` stuck at 0
+     - all twelve runs
+     - BENCH PASS in every run (survives)
+
+The unmutated RTL passes all twelve runs of ``make bench-top`` and of
+``make bench-slice`` with the same bench. The sign-off command's mutant check
+has not been run again on it.
 
 Survivors of M4
 ---------------
@@ -102,4 +166,13 @@ Weaknesses
   only; all 64 would cost about 2,000 more fills.
 - The give-up race offsets are tuned to the tracker's present timing.
 - The twelve runs took 35.8 s together on a loaded machine and about 14 s
-  unloaded, against the 40 s that the bench rules allow.
+  unloaded, against the 40 s that the bench rules allow. The sections above
+  add 2.3 us of simulated time to the 66.1 us of the twelve runs (3.5%),
+  1.9 us of it the extra self-test. On a machine at a load of about 19 on 15
+  cores the twelve runs took 133.9 s before and 138.7 s after, compilation
+  included (about 1.9 s a run), so the 40 s could not be checked there. The
+  longest run took 15.7 s.
+- The idle gate check assumes that every pending row has given up its way
+  before the quiet cycles start, which the idle run's warm-up leaves time
+  for. The specification says when ``clk_en`` must be high but does not
+  bound how long a row takes to give up its way.

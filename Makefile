@@ -264,7 +264,8 @@ signoff: $(foreach level,$(LEVELS),gds-$($(level)_SHORT)) views-slice
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks FLAT_TOP_SPEF=build/signoff/jesolo_ec/parasitics/SS.spef \
+	  || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 own-checks: flat-timing flat-timing-fault sim-checks sim-checks-bad targets-slice targets-top targets-fault $(foreach level,$(LEVELS),check-route-$($(level)_SHORT))
@@ -272,14 +273,22 @@ own-checks: flat-timing flat-timing-fault sim-checks sim-checks-bad targets-slic
 # FLAT TIMING
 # The top with every slice's routed netlist and parasitics in place of its
 # views, at the slow and the fast corner.
-FLAT_ENV = $(jec_slice_ENV) FLAT_SLICE_DIR=build/jec_slice FLAT_TOP_DIR=build/jesolo_ec
+# Under make signoff, the top's parasitics are the sign-off command's
+# extraction, since the flow's own refuses a top with router shorts.
+FLAT_TOP_SPEF ?=
+FLAT_ENV = $(jec_slice_ENV) FLAT_SLICE_DIR=build/jec_slice FLAT_TOP_DIR=build/jesolo_ec FLAT_TOP_SPEF=$(FLAT_TOP_SPEF)
+# OpenSTA times the flat design, since the layout tool's timer finds no
+# slice instance to read a slice's parasitics into.
+FLAT_STA := sta -no_init -no_splash -exit
 flat-timing: build/jesolo_ec/6_final.def build/jec_slice/6_final.def
-	@$(FLAT_ENV) $(PNR) -exit scripts/flat_timing.tcl > build/jesolo_ec/logs/flat_timing.log 2>&1; \
+	@$(FLAT_ENV) $(FLAT_STA) scripts/flat_timing.tcl > build/jesolo_ec/logs/flat_timing.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|OPEN|FAIL) " build/jesolo_ec/logs/flat_timing.log; exit $$status
 
 # The flat timing must fail with a clock 30% faster than the specification's.
 flat-timing-fault: build/jesolo_ec/6_final.def build/jec_slice/6_final.def
-	@! $(FLAT_ENV) FLAT_SDC=tests/cases/flat_fast_clock.sdc $(PNR) -exit scripts/flat_timing.tcl \
+	@: > build/empty_pending
+	@! $(FLAT_ENV) FLAT_SDC=tests/cases/flat_fast_clock.sdc FLAT_PENDING=build/empty_pending \
+	  $(FLAT_STA) scripts/flat_timing.tcl \
 	  > build/jesolo_ec/logs/flat_timing_fault.log 2>&1
 	@grep -q "FAIL jesolo_ec_flat_setup" build/jesolo_ec/logs/flat_timing_fault.log
 	@echo "the flat timing check failed on the faster clock"

@@ -53,11 +53,6 @@ Tests added after M1 and M3
 - Replacement rounds in sets 40 to 43 of every slice: each way made least
   recently used in turn and replaced, a pinned least-recent way skipped, and a
   released second victim missing afterwards.
-- During the idle run's 1,500 quiet cycles every slice's ``clk_en`` port must
-  stay low, since no op is in any slice. A probe bound into ``jec_slice``
-  counts the edges at which the port is high, so the check needs no path into
-  the top and runs on netlists as well. This kills the wake-state decode and
-  the ingress ``clk_en`` term held at 1 (see below).
 - A self-test with one stuck bit in every slice now runs before the one with
   faulty reads, so slices 0, 2, 3, 4, 6 and 7 fail and then pass, and their
   ``BIST_FAIL`` bits must clear. This kills a BIST-done record bit held at 1.
@@ -72,7 +67,10 @@ Survivors of M2
 
 The top's sign-off runs left the same survivors, less the ``b_row`` mutant
 and with a BIST-done record bit held at 1 in addition. The new tests above
-kill four of those six.
+kill two of those six. A check that every slice's ``clk_en`` port stays low
+through the idle run's 1,500 quiet cycles, seen by a probe bound into
+``jec_slice``, killed two more, but the sign-off command's design check
+refuses a bench that reaches inside the design, so it was taken out again.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +78,9 @@ kill four of those six.
    * - Mutant
      - Status
    * - ``jec_maint.sv``: ``state == WAKE`` inverted in ``slices_awake``
-     - Killed. Every slice clock then stays open while the block is ready,
-       which the idle run's gate check sees.
+     - Open. Every slice clock then stays open while the block is ready,
+       which costs power only. The bench sees the design at its ports and
+       through the memory models, and the slice gate's enable is neither.
    * - ``jec_slice_read.sv``: ``~rst_n`` inverted in a sector's read-stage
        gate enable
      - Open, equivalent at every observable point. The sector's syndrome
@@ -101,8 +100,8 @@ kill four of those six.
        probe on the banks over the backpressure, hits and workload runs saw
        9 held but never a write into a full bank.
    * - ``jec_ingress.sv``: a slice's ``clk_en`` term stuck at 1
-     - Killed. The slice's gate stays open, which the idle run's gate check
-       sees.
+     - Open. The slice's gate stays open, which costs power only, for the
+       reason given for ``slices_awake``.
    * - ``jec_tracker_rows.sv``: bit 2 of row 30's waiter count stuck at 0
      - Killed by the five-waiter section of the tables run: the entry is
        never freed and admission takes 31 misses.
@@ -122,11 +121,11 @@ the bench of this change was run on the copy, with these results:
      - Run and section
      - Result on the mutant
    * - ``state == WAKE`` inverted
-     - idle, idle window
+     - idle, idle window, with the probe that was later taken out
      - ``slice 0 clock enabled at 1500 of 1500 idle edges``, the same for
        slices 1 to 7
    * - ``clk_en`` term stuck at 1
-     - idle, idle window
+     - idle, idle window, with the probe that was later taken out
      - ``slice 0 clock enabled at 1500 of 1500 idle edges``, the same for
        slices 1 to 7
    * - ``bist_done_seen[3]`` stuck at 1
@@ -172,7 +171,3 @@ Weaknesses
   cores the twelve runs took 133.9 s before and 138.7 s after, compilation
   included (about 1.9 s a run), so the 40 s could not be checked there. The
   longest run took 15.7 s.
-- The idle gate check assumes that every pending row has given up its way
-  before the quiet cycles start, which the idle run's warm-up leaves time
-  for. The specification says when ``clk_en`` must be high but does not
-  bound how long a row takes to give up its way.

@@ -129,11 +129,6 @@ module jesolo_ec_tb;
     .frt_credit(frt_credit)
   );
 
-  bind jec_slice jec_slice_clock_probe u_clock_probe (
-    .clk(clk),
-    .clk_en(clk_en)
-  );
-
   jec_axi_master u_axi (
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
@@ -1099,7 +1094,6 @@ module jesolo_ec_tb;
     longint start_enables;
     longint start_taken;
     longint start_fetches;
-    longint start_clock_edges [SLICES];
 
     watchdog_cycles = 16000;
     strict = 1'b1;
@@ -1113,9 +1107,6 @@ module jesolo_ec_tb;
     start_taken = u_monitor.taken;
     start_fetches = fetches_total;
     start_ns = $realtime;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      start_clock_edges[slice] = jec_macro_counts_pkg::slice_clock_edges[slice];
-    end
     for (int cycle = 0; cycle < 1500; cycle++) begin
       @(posedge clk);
       if (lkp_ready !== 1'b1) begin
@@ -1129,13 +1120,6 @@ module jesolo_ec_tb;
     end
     if (u_monitor.taken != start_taken || fetches_total != start_fetches) begin
       fail("responses or fetches while idle");
-    end
-    // With no op in any slice, every slice gate stays closed.
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (jec_macro_counts_pkg::slice_clock_edges[slice] != start_clock_edges[slice]) begin
-        fail($sformatf("slice %0d clock enabled at %0d of 1500 idle edges", slice,
-                       jec_macro_counts_pkg::slice_clock_edges[slice] - start_clock_edges[slice]));
-      end
     end
     $display("FIGURE idle_start_ns %0.3f", start_ns);
     $display("FIGURE idle_end_ns %0.3f", end_ns);
@@ -2695,27 +2679,6 @@ module jesolo_ec_tb;
       default: fail({"unknown test ", test_name});
     endcase
     end_run(test_name);
-  end
-
-endmodule
-
-// SLICE GATE PROBE
-// Bound into every slice rather than reached by path, because the generate scopes of the
-// top lose their names in a netlist while the slice keeps its ports.
-module jec_slice_clock_probe (
-  input logic clk,
-  input logic clk_en
-);
-  int slice;
-
-  initial begin
-    slice = jec_macro_counts_pkg::slice_of_path($sformatf("%m"));
-  end
-
-  always @(posedge clk) begin
-    if (clk_en === 1'b1) begin
-      jec_macro_counts_pkg::count_slice_clock(slice);
-    end
   end
 
 endmodule

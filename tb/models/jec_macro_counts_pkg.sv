@@ -15,10 +15,6 @@ package jec_macro_counts_pkg;
   longint unsigned slice_reads [KINDS][MAX_SLICES + 1] = '{default: '{default: 0}};
   longint unsigned slice_writes [KINDS][MAX_SLICES + 1] = '{default: '{default: 0}};
 
-  // SLICE GATE ENABLES
-  // Edges at which a slice's clk_en port was high.
-  longint unsigned slice_clock_edges [MAX_SLICES + 1] = '{default: 0};
-
   // READ ERROR INJECTION
   // Each request inverts bits in the read data of the next read of one macro of its kind,
   // in its slice (-1 for any), whose instance path contains scope ("" for any).
@@ -88,9 +84,6 @@ package jec_macro_counts_pkg;
         slice_writes[kind][slice] = 0;
       end
     end
-    for (int slice = 0; slice <= MAX_SLICES; slice++) begin
-      slice_clock_edges[slice] = 0;
-    end
   endfunction
 
   function automatic void count_access(input int kind, input int slice, input bit write);
@@ -101,10 +94,6 @@ package jec_macro_counts_pkg;
       reads[kind]++;
       slice_reads[kind][slice]++;
     end
-  endfunction
-
-  function automatic void count_slice_clock(input int slice);
-    slice_clock_edges[slice]++;
   endfunction
 
   function automatic longint unsigned enables(input int kind);

@@ -396,3 +396,25 @@ level.
      - 20 router markers, two of them M7 shorts between NoC port nets
      - not recorded
      - ``jesolo_ec_place.rst``, ``jesolo_ec_route.rst``
+   * - T30a
+     - jesolo_ec
+     - commit 593db12, trial flow
+     - detailed route, stopped
+     - -228.2 (placement)
+     - -79.8 (placement)
+     - not timed
+     - 215,302 tracks
+     - 2,107 router violations after iteration 4
+     - 250,411 at placement
+     - ``jesolo_ec_place.rst``
+   * - T30b
+     - jesolo_ec
+     - commit 593db12, trial flow
+     - detailed route, stopped
+     - -233.1 (placement)
+     - -66.8 (placement)
+     - not timed
+     - 222,486 tracks
+     - 3,285 router violations after iteration 3
+     - 250,606 at placement
+     - ``jesolo_ec_place.rst``

@@ -406,3 +406,85 @@ None of these changes is kept. What the records now point at is the
 placement of the spine's registers and the repair's buffering of its long
 wires, more than the RTL: a repeated wire at the estimate's best would give
 the buses into the slices and the bank heads 200 to 300 ps back.
+
+Strip buffers and strong repeaters (T30a, T30b)
+-----------------------------------------------
+
+In T29 each lookup input reaches the spine late because the pin itself
+drives the 130 um of M7 over the south row. The report of failing paths
+splits the worst path (``lkp_key[18]`` to ``u_ingress.op_entered``,
+-332.2 ps) into the 286 ps budget, 89 ps in the pin's own drive of 30 fF,
+179 ps in the first buffer at the spine's edge, whose input slew is 240 ps,
+and about 220 ps of hash and admission logic with the buffers among it.
+The buses into the slices run at about 1 ps/um through chains of BUFx4f at
+about 65 ps a stage, against 0.32 ps/um for the best repeated wire (for
+example ``u_ingress.trk_go[7]`` to slice 7, -188.6 ps in T30a).
+
+Two changes were tried on the committed RTL, on a copy of the flow:
+
+- T30a: strip rows cut to fit exactly one BUFx12f for each input-cycle port
+  of the south edge (the lookup inputs, ``rsp_ready`` and ``rst_n``, 47 in
+  all), four rows of twelve with end taps, under the pins at x = 412 to
+  424 um. Each port buffer is fixed there and kept from the repairs, and no
+  other cell fits in these rows.
+- T30b: as T30a, and then every buffer on a late path that drives more than
+  40 um of wire becomes a BUFx12f of its own threshold voltage (1,434 of
+  them), followed by a second setup repair that makes no cell smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ns)
+     - Worst path
+   * - T29
+     - -332.2
+     - -77.2
+     - ``lkp_key[18]`` to ``u_ingress.op_entered``
+   * - T30a
+     - -228.2
+     - -79.8
+     - ``u_ingress.new_history[31]`` to ``u_ingress.lkp_ready``
+   * - T30b
+     - -233.1
+     - -66.8
+     - as T30a
+
+The strip buffers did what they were meant to do. The pin's own share of
+the lookup paths fell from 89 ps to 9.5 ps, and ``lkp_key`` to
+``op_entered`` went from -332.2 ps to -174.3 ps. The strong repeaters took
+the buses into the far slices off the list of worst paths and gained 13 ns
+of TNS, with no change at the worst end.
+
+The worst path is now logic inside the ingress. The report credit count
+adds ten busy bits of the op history to the tracker's backlog in the cycle
+before ``lkp_ready`` (607 ps of logic, five full adders in a row). Summing
+the history's older stages one edge early would take most of that out of
+the cycle. That RTL change has not been made.
+
+Both were stopped in detailed routing, since neither converged as T29
+does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route overflow (tracks)
+     - Router violations after iterations 0 to 4
+   * - T29
+     - 195,357
+     - 80,565, 851, 651, 623, 612
+   * - T30a
+     - 215,302
+     - 74,850, 4,248, 2,963, 2,514, 2,107
+   * - T30b
+     - 222,486
+     - 119,143, 6,880, 4,266, 3,285 (stopped)
+
+The added congestion lies in the spine at x = 250 to 350 um, where the
+timing-driven placement of T30b put about 2,600 more cells than T29's did
+and fewer east of the middle. The strip itself was not among the congested
+areas. The router's marker report was not written, since the runs did not
+reach the end, so where the violations stood was not read. Neither change is
+kept until a run of either routes as cleanly as T29.

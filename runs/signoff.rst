@@ -53,6 +53,77 @@ gate-level bench only); see ``jec_slice_route.rst``.
 Top
 ---
 
+Run T29, whole
+~~~~~~~~~~~~~~
+
+Run T29's layout (commit 593db12, rebuilt from the committed files), with
+``signoff run signoff/jesolo_ec.toml -j 10 --record``, started at 20:02.
+It ran every check of the top for the first time in one run. Results in
+the order the command printed them:
+
+::
+
+  PASS  lock, size, structure, design, bench, coverage, equiv, rtl,
+        gatesim, mutants, grid, macros, crossings, power, placement, corners
+  FAIL  lvs          5 of 7 items passed
+        fail shorts: 3 shorts: frq_key[19] to frt_mask[0], frq_key[21] to
+             frt_tag[0], net63535 to net97007
+        fail opens: 1 of 167720 nets open: net2353 (a bank entry's scan
+             enable, on V1 at 315.549 184.185 um)
+  FAIL  drc          3 of 4 items passed
+        fail pending/*: nothing fails under the pending row jesolo_ec:drc:
+             remove the row
+        note: the deck ran on 697 of the die's 3485 windows
+  OPEN  electrical   6 of 13 items passed
+        fail slew/func/SS: 231 pins over; worst load_slew53872/A 1.044 ns
+             (at most 0.32); 6 pins at the typical corner, 3 at the fast
+        fail port_buffers: 5 ports meet logic with no buffer: frt_data[127],
+             frt_data[351], frt_data[378], frt_data[397], frt_data[662]
+  OPEN  parasitics   0 of 3 items passed
+        fail SS, TT, FF: 1 of 167700 loaded nets have no or partial
+             parasitics: net2353
+  OPEN  slack        24 of 36 items passed
+        fail setup/func/SS: -0.89047 ns, u_collector.g_bank[1].u_bank.
+             buffer_count[3] to head_entry[34]; 14260 of 68214 endpoints miss
+        fail output_setup/func/SS: -0.59517 ns, a bank head to rsp_data[49];
+             573 of 1140 endpoints miss
+        fail hold/func/SS, TT, FF: -0.088723, -0.092274, -0.094655 ns,
+             u_collector.port_select[31] to a bank head entry's scan input;
+             8760 of 68214 endpoints miss at the fast corner (the same in
+             mode shift)
+        fail setup/func/TT and FF: -0.47081 and -0.33077 ns, frt_data[221]
+             to u_tracker.u_fill.back_data[221]
+
+The checks passed in this run that no earlier run of the top had passed are
+placement (the rows of T29 lie in the spine alone, so the stock legality
+check that stopped on T18 ran), DRC on the deck's windows (T29 has none of
+T25's spacing markers at the channel mouth) and the first LVS verdict on a
+correctly streamed GDS of the top.
+
+What the failures come from:
+
+- LVS and parasitics: the router's 20 markers of T29, among them two M7
+  shorts between NoC port nets beside the supply strap at x = 564.7 um and an
+  open scan-enable net in a bank entry (``jesolo_ec_route.rst``).
+- DRC: the pending row written for T25's spacing markers no longer has a
+  failure under it. The row is removed.
+- Setup: the worst path runs from a bank's buffer count into the select of
+  its 1,032-bit head register, through a chain of small buffers for the
+  fanout. The top's registers are clocked 0.71 ns after the clock pin, to
+  match the slices' own trees, and the top gets no repair after routing.
+  Output setup: the bank heads to ``rsp_data``.
+- Hold: the worst ends are the scan inputs of the bank heads and entries,
+  fed from neighbouring registers with no hold buffer. The top gets no hold
+  repair.
+- Slew: two buffers in the spine drive long nets (1.044 and 0.866 ns at
+  their inputs), and ``frt_data`` inputs drive their wire over the south row
+  themselves.
+
+The flat timing of the same layout (the top by this run's extraction, every
+slice by its own), ``make flat-timing``, reads -890.5 ps of setup at the
+slow corner on the same path as the command, and -90.8 ps of hold at the
+fast corner on a bank entry's scan input.
+
 Run T29, partial
 ~~~~~~~~~~~~~~~~
 

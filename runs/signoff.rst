@@ -74,6 +74,9 @@ the order the command printed them:
         fail pending/*: nothing fails under the pending row jesolo_ec:drc:
              remove the row
         note: the deck ran on 697 of the die's 3485 windows
+  FAIL  ir           1 of 2 items passed
+        fail drop/VDD: 2.5617 % (at most 1.7), 17.9 mV at load_slew53494
+             (478.98, 155.25)
   OPEN  electrical   6 of 13 items passed
         fail slew/func/SS: 231 pins over; worst load_slew53872/A 1.044 ns
              (at most 0.32); 6 pins at the typical corner, 3 at the fast
@@ -115,6 +118,10 @@ What the failures come from:
 - Hold: the worst ends are the scan inputs of the bank heads and entries,
   fed from neighbouring registers with no hold buffer. The top gets no hold
   repair.
+- IR drop: the VDD drop of 2.56% (the top's share is 1.7%) peaks in the
+  spine next to its south edge (x = 479 um, y = 155 um). VSS passes. T18
+  read 2.19% and 2.09% at the same edge. The drop map was not analysed
+  further in this run.
 - Slew: two buffers in the spine drive long nets (1.044 and 0.866 ns at
   their inputs), and ``frt_data`` inputs drive their wire over the south row
   themselves.

@@ -488,3 +488,19 @@ and fewer east of the middle. The strip itself was not among the congested
 areas. The router's marker report was not written, since the runs did not
 reach the end, so where the violations stood was not read. Neither change is
 kept until a run of either routes as cleanly as T29.
+
+Report credit count one edge early (T31)
+----------------------------------------
+
+T31 tried the RTL change that T30a points to, on a trial RTL that was not
+committed: the busy bits of the op history's stages 2 to 4 are summed one
+edge early into a 3-bit register, so that only four busy bits and that
+count are added to the backlog in the cycle into ``lkp_ready``. The twelve
+bench runs passed on it. It synthesized to 78,319 cells and placed, on the
+committed flow without strip buffers, at -388.2 ps and -464.9 ns. The
+history's path into ``lkp_ready`` left the list of worst paths (the worst
+``lkp_ready`` path is now ``lkp_key[10]``, -218.5 ps), but repair took the
+clock to be out of reach at the first steps (RSZ-9960) and took fewer of
+them, so 4,970 ends missed, against about 1,150 in T30b, and the worst path
+moved to the tracker's busy ways into the give-up row (-388.2 ps). One run
+in that state decides nothing about the change, which is not kept.

@@ -418,3 +418,14 @@ level.
      - 3,285 router violations after iteration 3
      - 250,606 at placement
      - ``jesolo_ec_place.rst``
+   * - T31
+     - jesolo_ec
+     - trial 00:58 (commit 9b087b3 and the report credit change)
+     - placement
+     - -388.2
+     - -464.9
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``

@@ -58,8 +58,11 @@ Run T29, whole
 
 Run T29's layout (commit 593db12, rebuilt from the committed files), with
 ``signoff run signoff/jesolo_ec.toml -j 10 --record``, started at 20:02.
-It ran every check of the top for the first time in one run. Results in
-the order the command printed them:
+By 01:25 it had reported every check but the constraint audits
+(``sdc``, ``constrained``, ``exceptions``), ``routing`` and ``clocks``. The
+audit of mode ``shift`` had run from 23:48 to 01:23, and that of mode
+``func`` had just started, so the run had not printed its verdict line.
+Results in the order the command printed them:
 
 ::
 

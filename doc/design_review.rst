@@ -62,7 +62,8 @@ the run records.
        slice entry. One response bank per half with one write port.
      - ``model/jec_slice_pipe.m``, the answered-once scoreboard of every
        run, with fills contending in ``backpressure`` (sections "ce-6" and
-       "ce-7" for the bank limits) and ``workload``
+       "ce-7" for the bank limits, and "both banks filled with rsp_ready
+       low") and ``workload``
    * - D4
      - All 32 fetch entries and 64 waiters are busy (a cold burst, or a fill
        round trip above 320 cycles) while ``lkp_ready`` stays high. The next
@@ -324,8 +325,9 @@ the run records.
      - serious
      - The select copies are cleared by the core reset.
      - testbench ``core_reset``, sections "one-cycle reset in a hit stream"
-       (offsets 0 to 15, ``rsp_ready`` high and low); the RTL without the fix
-       fails from offset 5 on
+       (offsets 0 to 15, ``rsp_ready`` high and low, with a row still
+       missing for two lookups when the reset comes); the RTL without the
+       fix fails from offset 4 on
    * - R8
      - A two-entry port stage behind the banks, so that the ``rsp_`` outputs
        come straight from a register and ``rsp_ready`` reaches only clock

@@ -694,6 +694,15 @@ module jesolo_ec_tb;
     return (whole == 0) ? 0.0 : 100.0 * real'(part) / real'(whole);
   endfunction
 
+  // A latency of 0 would pass any limit, so a run that reports one must have measured a hit.
+  function automatic void report_hit_latency(input string where);
+    if (uncontended_count == 0) begin
+      fail($sformatf("%s: no uncontended hit measured, so no hit latency", where));
+    end
+    $display("FIGURE hit_latency_cycles %0d", max_uncontended_latency);
+    $display("uncontended hits measured: %0d", uncontended_count);
+  endfunction
+
   // RUN: WORKLOAD
   task automatic test_workload();
     logic [31:0] recent [$];
@@ -831,8 +840,7 @@ module jesolo_ec_tb;
     check_full_rate("west half stream", 500, 0, SLICES / 2);
     check_full_rate("east half stream", 500, SLICES / 2, SLICES / 2);
     check_full_rate("one slice stream", 300, 5, 1);
-    $display("FIGURE hit_latency_cycles %0d", max_uncontended_latency);
-    $display("uncontended hits measured: %0d", uncontended_count);
+    report_hit_latency("hits");
 
     section("least recently used way and released victims");
     strict = 1'b0;
@@ -1077,7 +1085,6 @@ module jesolo_ec_tb;
     drain("sparse");
     $display("FIGURE sparse_start_ns %0.3f", start_ns);
     $display("FIGURE sparse_end_ns %0.3f", end_ns);
-    $display("FIGURE hit_latency_cycles %0d", max_uncontended_latency);
     for (int kind = 0; kind < 3; kind++) begin
       string name;
       name = (kind == 0) ? "tag" : ((kind == 1) ? "data" : "check");
@@ -1085,6 +1092,15 @@ module jesolo_ec_tb;
                real'(jec_macro_counts_pkg::enables(kind) - start_enables[kind]) /
                real'(u_driver.accepted_count - start_accepted));
     end
+
+    // A hit near a miss or a fill does not count as uncontended, and the window above holds
+    // few others, so isolated hits follow it.
+    cycles(16);
+    for (int count = 0; count < 8; count++) begin
+      lookup(working[random_below(32'(working.size()))], 4'b0001 << random_below(4), 1'b1);
+      drain("isolated hits after the sparse window");
+    end
+    report_hit_latency("sparse");
   endtask
 
   // RUN: IDLE
@@ -1125,7 +1141,7 @@ module jesolo_ec_tb;
     $display("FIGURE idle_end_ns %0.3f", end_ns);
     stream(100, 1'b1, 4'b0011);
     drain("after idle");
-    $display("FIGURE hit_latency_cycles %0d", max_uncontended_latency);
+    report_hit_latency("idle");
 
     // Two rows of every set of every slice miss four lookups apart, well inside the fill
     // latency, so the second reads the first one's pin and claim from the set's flops rather
@@ -1395,6 +1411,7 @@ module jesolo_ec_tb;
     longint mark;
     int starved_id;
     bit stream_done;
+    int peak;
     watchdog_cycles = 30000;
 
     section("random stalls with fills contending");
@@ -1454,19 +1471,27 @@ module jesolo_ec_tb;
     drain("starvation");
 
     section("ce-7: west bank filled back to back");
-    // With rsp_ready held low, hits into the west half must stop at the bank's nine entries.
+    // With rsp_ready held low, hits into the west half must fill the bank's nine entries and
+    // stop there.
     build_working_set(8, 12, 0, SLICES / 2);
     warm(4'b1111, "west warm-up");
     u_monitor.stall_until = now_edge + 100000;
     for (int count = 0; count < 16; count++) begin
       lookup(working[random_below(32'(working.size()))], random_mask());
     end
+    peak = 0;
     for (int cycle = 0; cycle < 60; cycle++) begin
       @(posedge clk);
+      if (outstanding_count > peak) begin
+        peak = outstanding_count;
+      end
       if (outstanding_count > 9) begin
         fail($sformatf("%0d west hits taken with no response taken, more than the bank's 9 entries",
                        outstanding_count));
       end
+    end
+    if (peak < 9) begin
+      fail($sformatf("west hits stopped at %0d with no response taken, short of the bank's 9 entries", peak));
     end
     u_monitor.stall_until = now_edge;
     drain("west bank back to back");
@@ -1520,6 +1545,76 @@ module jesolo_ec_tb;
       drain("duplicate id");
     end
     allow_duplicates = 1'b0;
+
+    // One miss in each half waits on a held fill. With rsp_ready low, hits alternate between the
+    // halves until one bank holds nine; the two fills then land, and the other half's replay
+    // takes that bank's ninth entry. Responses may leave in any order, so only each answer and
+    // the count are judged.
+    section("both banks filled with rsp_ready low");
+    build_working_set(2, 23);
+    warm(4'b1111, "both banks warm-up");
+    u_noc.latency_min = 10;
+    u_noc.latency_max = 10;
+    for (int trial = 0; trial < 2; trial++) begin
+      logic [31:0] halves [2][$];
+      int missing_id [2];
+      int hits_in [2];
+      longint accepted_before;
+      longint taken_before;
+      longint per_slice_before [SLICES];
+      longint released;
+
+      foreach (working[index]) begin
+        halves[half_of(working[index])].push_back(working[index]);
+      end
+      accepted_before = u_driver.accepted_count;
+      taken_before = u_monitor.taken;
+      for (int half = 0; half < 2; half++) begin
+        logic [31:0] missing;
+        missing = make_key(int'(random_below(TABLES)), half * SLICES / 2 + 1 + trial, 30 + trial,
+                           1300 + 2 * trial + half, 23);
+        u_noc.withheld[missing] = 1'b1;
+        mark = now_edge;
+        issue(missing, random_mask(), missing_id[half]);
+        wait_fetch(missing, mark);
+      end
+      wait_outstanding(2, "one miss in each half");
+
+      per_slice_before = u_driver.accepted_per_slice;
+      u_monitor.stall_until = now_edge + 100000;
+      for (int count = 0; count < 12; count++) begin
+        lookup(halves[trial][random_below(32'(halves[trial].size()))], random_mask());
+        lookup(halves[1 - trial][random_below(32'(halves[1 - trial].size()))], random_mask());
+      end
+      cycles(40);
+      for (int half = 0; half < 2; half++) begin
+        hits_in[half] = 0;
+        for (int slice = half * SLICES / 2; slice < (half + 1) * SLICES / 2; slice++) begin
+          hits_in[half] += int'(u_driver.accepted_per_slice[slice] - per_slice_before[slice]);
+        end
+      end
+      if (hits_in[trial] != 9 || hits_in[1 - trial] != 8) begin
+        fail($sformatf("both banks, %s first: %0d west and %0d east hits taken with rsp_ready low, expected 9 and 8",
+                       (trial == 0) ? "west" : "east", hits_in[0], hits_in[1]));
+      end
+
+      release_withheld();
+      cycles(40);
+      if (outstanding_count != 19 || u_monitor.taken != taken_before) begin
+        fail($sformatf("both banks: %0d lookups outstanding and %0d answered with rsp_ready low, expected 19 and 0",
+                       outstanding_count, u_monitor.taken - taken_before));
+      end
+      released = now_edge;
+      u_monitor.stall_until = now_edge;
+      drain("both banks released");
+      if (u_monitor.taken - taken_before != u_driver.accepted_count - accepted_before) begin
+        fail($sformatf("both banks: %0d responses for %0d lookups", u_monitor.taken - taken_before,
+                       u_driver.accepted_count - accepted_before));
+      end
+      $display("both banks, %s first: misses answered %0d (west) and %0d (east) cycles after rsp_ready rose",
+               (trial == 0) ? "west" : "east", answer_edge[missing_id[0]] - released,
+               answer_edge[missing_id[1]] - released);
+    end
   endtask
 
   // RUN: TABLES
@@ -2053,22 +2148,68 @@ module jesolo_ec_tb;
     wait_axi_phase();
   endtask
 
-  // Hits are offered one a cycle from a quiet block, in turn to every slice, and rst_n is sampled
-  // low offset edges after the first is taken. The hit offered at the reset edge is dropped by the
-  // block and taken after the sweep.
-  task automatic hit_stream_reset(input int offset, input bit hold_responses);
+  // A row misses for two lookups with partial masks and waits on its held fill. Hits with random
+  // masks are then offered one a cycle, in turn to every slice, and rst_n is sampled low offset
+  // edges after the first is taken. The row's fill lands lead edges before the reset edge, so the
+  // reset finds the fill, the row's replays or their responses somewhere in the block; at lead 0
+  // the reset edge drops the fill. The hit offered at the reset edge is dropped by the block and
+  // taken after the sweep, and a response to any dropped lookup fails the run.
+  task automatic hit_stream_reset(input int offset, input int lead, input bit hold_responses, output bit waiting,
+                                  output bit answered);
+    logic [31:0] row;
+    logic [3:0] first_mask;
+    logic [3:0] second_mask;
+    longint mark;
+    longint fill_at;
     int first;
     longint taken_before;
-    first = int'(random_below(32'(working.size())));
-    taken_before = u_driver.accepted_count;
+
+    row = make_key(int'(random_below(TABLES)), int'(random_below(SLICES)), 20 + offset,
+                   60 + offset + 32 * int'(hold_responses), 21);
+    first_mask = random_mask();
+    second_mask = effective(first_mask) & 4'(1 + random_below(15));
+    if (second_mask == 4'b0000) begin
+      second_mask = effective(first_mask);
+    end
+    u_noc.withheld[row] = 1'b1;
+    mark = now_edge;
+    lookup(row, first_mask);
+    lookup(row, second_mask);
+    wait_fetch(row, mark);
+    wait_outstanding(2, "row waiting for its fill");
+    cycles(u_noc.latency_max);
+
     if (hold_responses) begin
       u_monitor.stall_until = now_edge + 100000;
     end
+    if (lead > offset) begin
+      u_noc.withheld.delete(row);
+      fill_at = now_edge + 1;
+      cycles(lead - offset);
+    end
+    first = int'(random_below(32'(working.size())));
+    taken_before = u_driver.accepted_count;
     for (int index = 0; index <= offset; index++) begin
-      lookup(working[(first + index) % working.size()], 4'b1111);
+      lookup(working[(first + index) % working.size()], random_mask());
+    end
+    if (lead <= offset) begin
+      cycles(offset - lead);
+      u_noc.withheld.delete(row);
+      fill_at = now_edge + 1;
+      cycles(lead);
+    end else begin
+      cycles(offset);
     end
 
-    cycles(offset);
+    waiting = 1'b0;
+    answered = 1'b0;
+    if (lead > 0) begin
+      if (!(u_noc.fill_edge.exists(row) && u_noc.fill_edge[row] == fill_at)) begin
+        fail($sformatf("fill of key %h not sent at edge %0d, %0d edges before the reset", row, fill_at, lead));
+      end
+      waiting = requested_by_outstanding(row) != 0;
+      answered = !waiting;
+    end
     rst_request = 1'b0;
     @(posedge clk);
     rst_request = 1'b1;
@@ -2215,20 +2356,40 @@ module jesolo_ec_tb;
     random_traffic(800, 70, 1);
 
     // The stream's first hit is taken at edge 0 and leaves the port at edge 8. Offsets 0 to 8 move
-    // it through every stage, and from offset 8 on every stage holds a hit.
+    // it through every stage, and from offset 8 on every stage holds a hit. The waiting row's fill
+    // leads the reset by 7 to 22 edges with rsp_ready high, which reaches past its replays'
+    // answers, and by 0 to 8 with rsp_ready low, from a dropped fill to the replays' entry.
     drain("before the hit stream resets");
     build_working_set(2, 17);
-    for (int offset = 0; offset < 16; offset++) begin
-      section($sformatf("one-cycle reset in a hit stream, offset %0d", offset));
-      warm(4'b1111, "hit stream warm-up");
-      hit_stream_reset(offset, 1'b0);
-    end
+    u_noc.latency_min = 12;
+    u_noc.latency_max = 12;
+    begin
+      bit waiting;
+      bit answered;
+      int waiting_count;
+      int answered_count;
+      waiting_count = 0;
+      answered_count = 0;
+      for (int offset = 0; offset < 16; offset++) begin
+        section($sformatf("one-cycle reset in a hit stream, offset %0d", offset));
+        warm(4'b1111, "hit stream warm-up");
+        hit_stream_reset(offset, offset + 7, 1'b0, waiting, answered);
+        waiting_count += int'(waiting);
+        answered_count += int'(answered);
+      end
+      $display("one-cycle resets after a fill: row waiting for its replays at %0d, answered at %0d", waiting_count,
+               answered_count);
+      if (waiting_count == 0 || answered_count == 0) begin
+        fail($sformatf("one-cycle resets after a fill found the row waiting at %0d and answered at %0d, expected both",
+                       waiting_count, answered_count));
+      end
 
-    // Responses reach a bank from edge 7 on, and with rsp_ready low they stay there.
-    for (int offset = 7; offset < 16; offset++) begin
-      section($sformatf("one-cycle reset in a hit stream with rsp_ready low, offset %0d", offset));
-      warm(4'b1111, "hit stream warm-up");
-      hit_stream_reset(offset, 1'b1);
+      // Responses reach a bank from edge 7 on, and with rsp_ready low they stay there.
+      for (int offset = 7; offset < 16; offset++) begin
+        section($sformatf("one-cycle reset in a hit stream with rsp_ready low, offset %0d", offset));
+        warm(4'b1111, "hit stream warm-up");
+        hit_stream_reset(offset, offset - 7, 1'b1, waiting, answered);
+      end
     end
     warm(4'b1111, "after the hit stream resets");
   endtask

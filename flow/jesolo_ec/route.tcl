@@ -10,6 +10,30 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 set reports [file join $::env(FLOW_DIR) reports]
 
+# PORT BUFFERS
+# Repair can take a port's buffer away, leaving the pin on a register's input.
+# Each such input gets a buffer again, beside the cell that it drives.
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in {clk aclk}} {
+    continue
+  }
+  set net [get_nets -of_objects $port]
+  set sinks [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  if {[llength $sinks] == 1 && [string match BUF* [get_property [get_cells -of_objects $sinks] ref_name]]} {
+    continue
+  }
+  set first [[ord::get_db_block] findInst [get_full_name [lindex [get_cells -of_objects [lindex $sinks 0]] 0]]]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set location [list [expr {double([lindex [$first getLocation] 0]) / $dbu}] [expr {double([lindex [$first getLocation] 1]) / $dbu}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -location $location -buffer_name port_buffer -net_name port_net
+  puts "port buffer added on $name"
+}
+detailed_placement
+
 # GLOBAL ROUTE
 # The spine's buses run east to west on M4 to M7 between the slice rows, and
 # over the slices on M7 alone. M2 is mostly taken by the rails and pin access.
@@ -30,6 +54,20 @@ limit_slvt_share 0.33
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# DECAPS AND FILL
+# Decap cells carry M1 shapes, so they go in before the detailed route and
+# the router sees them. They fill the spine's free rows with about a sixth
+# of the instances that one- and two-site fillers take, which keeps the
+# database small. Fillers close the gaps that no decap fits.
+set fill_cells {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach flavor {R L SL} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_cells
+global_connect
 
 # DETAILED ROUTE
 # Sixteen iterations leave 61 markers in the spine where two left 266 (runs

@@ -429,3 +429,16 @@ level.
      - not run
      - not recorded
      - ``jesolo_ec_place.rst``
+   * - T32
+     - jesolo_ec
+     - commit 593db12 (T29's placement and clock tree), route stage of this
+       record's commit
+     - GDS; no extraction
+     - -332.2 (placement, as T29)
+     - -77.2 (placement, as T29)
+     - not timed
+     - 193,912 tracks (T29: 195,570)
+     - 20 router markers, nine of them shorts (six on M7 between NoC port
+       nets)
+     - not recorded
+     - ``jesolo_ec_route.rst``

@@ -504,3 +504,65 @@ clock to be out of reach at the first steps (RSZ-9960) and took fewer of
 them, so 4,970 ends missed, against about 1,150 in T30b, and the worst path
 moved to the tracker's busy ways into the give-up row (-388.2 ps). One run
 in that state decides nothing about the change, which is not kept.
+
+Where the placement aim stands
+------------------------------
+
+The aim of -36 ps at placement has now been missed by every line of attack
+that the records point to, each tried on its own run and read at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Runs
+     - Best placed WNS (ps)
+     - Kept
+   * - RTL rework: register stages at the ports and the slice columns, fill
+       data copies, shorter tracker stages
+     - T7
+     - -277.5
+     - no (hit latency 9, port registers still far from their pins)
+   * - Repair effort, tracker stages, fill data per half, ``rst_n`` pin,
+       placement regions
+     - T8 to T11
+     - -231.5 (T11)
+     - all but the regions
+   * - Placement density, tracker region, port strip
+     - T19 to T25
+     - -224.3 (T20, density 0.6, which does not route)
+     - the empty port strip (T24)
+   * - Port stage behind the banks, hot mask copy, fixed strip buffers,
+       repair settings
+     - T26 to T28b
+     - no better than T24
+     - no
+   * - Strip buffers under the input-cycle pins, strong repeaters
+     - T30a, T30b
+     - -228.2 (T30a)
+     - no (routed far worse than T29)
+   * - Report credit count one edge early
+     - T31
+     - -388.2
+     - no
+
+The committed layout (T29) places at -332.2 ps. The best placed figure,
+-228.2 ps, comes from T30a, whose placement did not route. What is left is
+set by the plan more than by the RTL or the flow:
+
+- The hash and the admission decision sit in the input cycle after the
+  286 ps budget, and the lookup pins stand about 345 um from the spine's
+  registers. Even with the pins' own drive taken out (T30a), the lookup path
+  misses by about 170 ps.
+- ``rst_n`` and ``rsp_ready`` reach registers 300 to 580 um away in the
+  cycle they change, because no port may accept a transfer while the logic
+  behind it is in reset and the response banks advance on ``rsp_ready``.
+- Long spine wires run at about 1 ps/um, three times the best repeated wire,
+  because repair takes the clock to be out of reach and stops early once the
+  worst miss passes about a tenth of the period.
+
+The miss stays in ``signoff/pending`` as ``jesolo_ec_place_wns`` with its
+figure and these causes. Closing it needs a change of the plan: inputs
+registered ahead of the hash, with the slice gate's enable a cycle later,
+and a register between the slices and the banks, at one more cycle of hit
+latency (9, the limit). Layout work goes on from T29.

@@ -219,3 +219,75 @@ sit close to an M7 strap must share the tracks beside it. Leaving the pin
 slots next to each M7 strap empty is the fix this calls for; it moves every
 south pin and has not been tried. T29 is the layout of the committed design;
 the sign-off figures of the top are still those of T25.
+
+Port buffers and decaps (T32)
+-----------------------------
+
+Sign-off on T29 found five ``frt_data`` inputs that reach a register with no
+buffer between (``port_buffers``), and its large analyses ran one at a time,
+because its memory estimate scales with the routed database. T29's database
+was 926 MB, half of it the 1.87 million one- and two-site fillers of the
+spine's free rows. T32 reran the route stage on T29's clock-tree database
+with two changes:
+
+- Every input port that drives anything but a single buffer gets a BUFx4
+  beside the cell that it drives, before the global route. This found
+  exactly the five inputs that sign-off lists.
+- Decap cells (DECAPx10 down to DECAPx1, each threshold voltage) fill the
+  free rows before the detailed route, so that the router sees their M1
+  shapes, and fillers close the gaps that no decap fits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fill instances
+     - Routed database
+     - Global route overflow
+     - Violations after iterations 0, 1, 16
+     - Markers after the mending
+   * - T29
+     - 1,930,364
+     - 926 MB
+     - 195,570
+     - 80,565, 851, 604
+     - 20 (2 shorts)
+   * - T32
+     - 339,208
+     - 556 MB
+     - 193,912
+     - 82,252, 2,004, 1,739
+     - 20 (9 shorts)
+
+Nearly all of T32's violations before the mending were six M7 shorts over
+slice 4, at x = 561 to 568 um, counted along their whole length. Each pairs a
+``frt_data`` input whose pin lies at 552 to 557 um with a NoC control pin at
+557 to 563 um (``frq_key``, ``frq_mask``, ``frt_credit``). Their loads stand
+at the spine's south edge right above the pins, yet the data wires jog east
+in the port strip onto the control pins' tracks. ``frt_data[507]``, for
+example, climbs 4.6 um on M7 from its pin at 554.8 um, runs 8.1 um east on M6
+in the strip, crosses the slice on M7 at 562.9 um, and comes back 7 um west
+at the spine's edge to its load at 555 um. Its own track over the slice
+carries ``frt_data[473]``, which left its own track in the strip too. This is
+the spot of T29's two shorts, at the east end of the NoC pin group, so the
+decaps, which sit only in the spine's rows, are not its likely cause. The
+router marks the spot as more nets than tracks. The other three shorts and
+the open net lie in the spine at x = 205 to 240 um, where T29 left dead ends
+and spacing markers.
+
+The global route's congestion report gives the reason for the jogs. Along
+the spine's south edge (y = 150 to 162 um) the horizontal overflow sums to
+1,436 tracks at x = 550 to 575 um and 1,693 at 575 to 600 um, against 52 to
+122 per 25 um over the rest of slice 4, while the port strip and the M7 over
+the slice show none. Wires that land there cannot turn along the spine's
+edge, so the router moves them sideways in the empty strip below the slice
+and climbs elsewhere. The spine's worst overflow lies further west (x = 175
+to 300 um, up to 6,793 tracks a 25 um band), where T25 had its markers.
+
+The decaps and the port buffers are kept, since they close a sign-off item
+and shrink the database by 40%. T32 is the layout of the committed flow.
+The M7 shorts at the NoC group's east end are open. What lands the NoC
+group's east end in the spine's second hotspot was not traced to its nets;
+the fill data's spread from its registers along the spine's edge is the
+first suspect, and moving that traffic off the edge, or the group's end away
+from it, is where the next attempt should look.

@@ -53,6 +53,37 @@ gate-level bench only); see ``jec_slice_route.rst``.
 Top
 ---
 
+Run T29, whole, second start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same layout and command, started again at 03:55 on the next day with
+an ``--out`` of its own, on the configuration of commit 1ae2659. Later
+commits changed none of the pending rows of the command's checks while it
+ran. The machine also ran run T32's route, a bench change and one CI run.
+The command again ran its large analyses one at a time, since its memory
+estimate for each grows with the 694 MB database that it writes from T29's
+DEF, so the constraint audits at the end take about three hours.
+
+Every check that had reported in the first start reported the same figures,
+item for item. Two verdicts differ: LVS is OPEN, since its shorts and open
+net are now listed, and DRC passes, since the stale pending row is gone.
+The run ended at 11:40 with its verdict:
+
+::
+
+  SIGNOFF FAIL jesolo_ec (not signed off): 21 passed; failed: routing,
+  clocks, levels; open: ir, lvs, parasitics, slack, electrical
+  PASS  sdc, constrained, exceptions (the constraint audits)
+  FAIL  routing   net2353 open; router rule markers (Corner_Spacing M4 and
+                  others) at T29's router markers
+  FAIL  clocks    port_skew/func/SS/clk 42.2 ps (at most 35.7 ps), bank
+                  head registers; also at TT
+  FAIL  levels    jec_slice: no run of its own has judged this GDS
+  OPEN  ir        VDD 2.56% (at most 1.7%)
+
+``runs/signoff.csv`` holds this run's figures. The routing, clocks and
+levels failures are not yet in ``signoff/pending``.
+
 Run T29, whole
 ~~~~~~~~~~~~~~
 

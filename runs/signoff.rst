@@ -82,7 +82,10 @@ The run ended at 11:40 with its verdict:
   OPEN  ir        VDD 2.56% (at most 1.7%)
 
 ``runs/signoff.csv`` holds this run's figures. The routing, clocks and
-levels failures are not yet in ``signoff/pending``.
+levels failures now stand in ``signoff/pending`` too. ``levels`` failed
+because the run's output folder held no run of the slice on the rebuilt
+slice GDS; ``make signoff`` runs the slice first into the folder that the
+top's run reads.
 
 Run T29, whole
 ~~~~~~~~~~~~~~

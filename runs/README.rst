@@ -442,3 +442,26 @@ level.
        nets)
      - not recorded
      - ``jesolo_ec_route.rst``
+   * - T33a
+     - jesolo_ec
+     - commit 593db12 (T32's placement), trial clock tree stage
+     - clock tree, stopped
+     - as T32
+     - as T32
+     - 8,419 ends miss at the fast corner; 22,211 hold buffers before the
+       repair's cap
+     - not run
+     - not run
+     - not recorded
+     - ``jesolo_ec_place.rst``
+   * - T33b
+     - jesolo_ec
+     - trial 15:35 (commit 9f7dfa8 with eight clock gates a bank register)
+     - clock tree
+     - -256.9 (placement), -943.4 (clock tree)
+     - -127.6 (placement), -5,194 (clock tree; T32 -4,989)
+     - not timed
+     - not run
+     - not run
+     - 251,768 at placement
+     - ``jesolo_ec_place.rst``

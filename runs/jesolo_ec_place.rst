@@ -566,3 +566,85 @@ figure and these causes. Closing it needs a change of the plan: inputs
 registered ahead of the hash, with the slice gate's enable a cycle later,
 and a register between the slices and the banks, at one more cycle of hit
 latency (9, the limit). Layout work goes on from T29.
+
+Where the misses lie after the clock tree (T32), hold padding (T33a) and lane gates (T33b)
+--------------------------------------------------------------------------------------------
+
+We timed T32's clock-tree database at the slow corner with placement
+estimates and propagated clocks, and sorted the failing endpoints by unit.
+30,043 endpoints miss, for -4,989 ns of TNS. Almost half of that lies in the
+collector's response banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst (ps)
+     - TNS (ns)
+   * - bank entries, data inputs
+     - 15,330
+     - -351.8
+     - -2,235
+   * - bank entries, clock gate enables
+     - 16
+     - -769.2
+     - -10.6
+   * - slice inputs (ops and fill data)
+     - 5,814
+     - -388.1
+     - -1,106
+   * - bank heads
+     - 2,074
+     - -447.4
+     - -445
+   * - ``rsp_data`` outputs
+     - 1,024
+     - -335.5
+     - -189
+   * - ``frt_data`` into the fill registers
+     - 1,024
+     - -322.1
+     - -151
+
+The worst single endpoints are clock gate enables: the ingress's tracker
+gates at -859.1 ps and the bank entries' gates at -769.2 ps. Two causes
+stand out in the bank paths:
+
+- The same bit of one bank is spread along the spine. In bank 1, bit 14 of
+  entry 5 stands at x = 342 um, bit 900 of the same entry at 577 um, and
+  bit 14 of the head at 158 um, so the head's select and the entries' write
+  data cross up to 200 um inside one bit. A slice's ``rsp_data`` leaves its
+  pin 543 ps after the slice's clock pin, which leaves the spine about
+  270 ps to reach an entry, and the wire alone takes most of it.
+- Each entry's gate enable comes from the bank's count and pointers through
+  16 cells, most of them buffers of the enable's fanout, and the gate's own clock arrives about
+  280 ps before that of the count register (374 against 652 ps), since the
+  gate sits at the root of a subtree of 1,037 registers.
+
+Hold at the same stage misses on 8,419 endpoints by up to 59 ps at the fast
+corner, nearly all scan inputs fed from a neighbouring register under
+another branch of the tree (such as ``u_ingress.life[11]`` into a bank 1
+entry, 62 ps of skew). Run T33a padded hold after the tree with a margin of
+20 ps: 32,496 endpoints fell within the margin, and the repair stopped at its
+cap of 20% more buffers after 22,211 hold buffers, so it is not kept. Padding
+that many scan inputs would fill the spine, whose rows the global route
+already overflows. A chain order that keeps each chain under one branch of
+the tree is the fix it points to.
+
+Run T33b tested the second cause. Each entry and each head got eight clock
+gates, one for each lane of 130 bits, in place of one for the whole
+register, so that each gate sits at the root of a short subtree. The bench
+passed. At placement the worst slack rose from -332.2 to -256.9 ps, but TNS
+fell from -77.2 to -127.6 ns. After the tree the entries' gate enables got worse
+(-943.4 ps on 128 gates against -769.2 ps on 16, since one enable now
+reaches eight gates along the spine), and the bank entries and heads did not
+gain (-363.1 and -540.2 ps against -351.8 and -447.4 ps). The early
+gate clock is therefore not what limits these paths, the spread of the
+bank's bits and the enable's fanout are. The change is not kept.
+
+What the banks need is a layout in which every bit of a bank, its entries
+and its head, stands in one column next to the slices that write it and the
+pin that reads it, with the bank's controls copied per group of columns.
+That is a change to the collector's structure and to the floorplan, and it
+is recorded here as the next step for the top's timing.

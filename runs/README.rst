@@ -442,6 +442,17 @@ level.
        nets)
      - not recorded
      - ``jesolo_ec_route.rst``
+   * - T34
+     - jesolo_ec
+     - commit af611dc, trial floorplan (pins clear of the M7 straps)
+     - GDS
+     - -233.4 (placement)
+     - -63.6 (placement)
+     - not timed
+     - 192,921 tracks
+     - 48 router markers, four of them M7 shorts at the NoC group's east end
+     - 251,374 at placement
+     - ``jesolo_ec_route.rst``
    * - T33a
      - jesolo_ec
      - commit 593db12 (T32's placement), trial clock tree stage

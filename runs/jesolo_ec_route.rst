@@ -291,3 +291,59 @@ group's east end in the spine's second hotspot was not traced to its nets;
 the fill data's spread from its registers along the spine's edge is the
 first suspect, and moving that traffic off the edge, or the group's end away
 from it, is where the next attempt should look.
+
+Pins clear of the M7 straps (T34) and a reroute of the marked nets (T32 ECO trial)
+---------------------------------------------------------------------------------
+
+The M7 supply straps of the south row start 1.4 um (VDD) and 6.8 um (VSS)
+above the die edge, 0.544 um wide and 5.4 um apart. In T32 five or six pins
+of every strap stood right under it, so their wires had to leave their
+tracks in the strip, and the VDD strap at x = 564.4 um lies among T32's
+M7 shorts. Run T34 placed the grid ahead of the pins and left every pin slot
+under a strap, or within two tracks of one, empty. The groups grew by about
+15% and spanned 257.7 to 588.2 um, past the documented middle 300 um, so the
+floorplan check's window was widened for the trial. The rest of the flow was
+that of commit af611dc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed WNS, TNS
+     - Global route overflow
+     - Horizontal overflow at the spine's south edge, x = 550 to 600 um
+     - Violations after iterations 0, 1, 16
+     - Markers after the mending
+   * - T32 (rebuilt)
+     - -332.2 ps, -77.2 ns
+     - 193,934
+     - 3,287
+     - 82,252, 2,004, 1,739
+     - 20 (9 shorts, 1 open)
+   * - T34
+     - -233.4 ps, -63.6 ns
+     - 192,921
+     - 991
+     - 69,544, 1,417, 1,173
+     - 48 (4 shorts, 2 opens, 46 dead ends)
+
+The four M7 shorts of T34 lie again at the east end of the NoC group, now at
+x = 582 to 590 um, between its control pins and their neighbours (such as
+``frq_key[26]`` and ``frt_mask[2]``). They moved with the group's end and not
+with the straps, so the straps are not their cause. The other markers are
+new dead ends and opens in the spine. The placed slack improved by 99 ps,
+but with more markers and the pins outside the documented window, T34 is not
+kept.
+
+We also rerouted T32's marked nets alone as an ECO on its routed database:
+the wires of the 26 nets named by the 20 markers were removed, routed again
+globally and in detail for sixteen iterations, and mended. That took 31
+minutes at four threads and left 7 markers. The markers in the spine cleared,
+but the five M7 shorts at the NoC group's east end stayed, since each pair
+of nets still wanted the same tracks. The ECO is not a flow stage yet.
+
+Both trials point at the same place. At the NoC group's east end, wires that
+reach the spine's south edge find its horizontal tracks full, and the
+control pins there are the ones that jog. The next attempt should move the
+NoC group's control pins to its west end, beside ``rst_n`` and the tracker,
+and then reroute what remains by the ECO above.

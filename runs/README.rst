@@ -453,6 +453,18 @@ level.
      - 48 router markers, four of them M7 shorts at the NoC group's east end
      - 251,374 at placement
      - ``jesolo_ec_route.rst``
+   * - T35
+     - jesolo_ec
+     - commit af611dc, trial pin order (NoC control pins at the group's west
+       end)
+     - GDS
+     - -310.7 (placement)
+     - -136.0 (placement)
+     - not timed
+     - 273,544 tracks
+     - 17 router markers, one of them an M7 short
+     - not recorded
+     - ``jesolo_ec_route.rst``
    * - T33a
      - jesolo_ec
      - commit 593db12 (T32's placement), trial clock tree stage

@@ -292,8 +292,8 @@ the fill data's spread from its registers along the spine's edge is the
 first suspect, and moving that traffic off the edge, or the group's end away
 from it, is where the next attempt should look.
 
-Pins clear of the M7 straps (T34) and a reroute of the marked nets (T32 ECO trial)
----------------------------------------------------------------------------------
+Pins clear of the M7 straps (T34), a reroute of the marked nets, control pins moved (T35)
+-----------------------------------------------------------------------------------------
 
 The M7 supply straps of the south row start 1.4 um (VDD) and 6.8 um (VSS)
 above the die edge, 0.544 um wide and 5.4 um apart. In T32 five or six pins
@@ -342,8 +342,36 @@ minutes at four threads and left 7 markers. The markers in the spine cleared,
 but the five M7 shorts at the NoC group's east end stayed, since each pair
 of nets still wanted the same tracks. The ECO is not a flow stage yet.
 
-Both trials point at the same place. At the NoC group's east end, wires that
-reach the spine's south edge find its horizontal tracks full, and the
-control pins there are the ones that jog. The next attempt should move the
-NoC group's control pins to its west end, beside ``rst_n`` and the tracker,
-and then reroute what remains by the ECO above.
+Both trials pointed at the NoC group's control pins, which stood at its east
+end. Run T35 moved them to the group's west end, beside ``rst_n``, with
+``frt_data`` after them in its interleaved order, on the flow of commit
+af611dc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed WNS, TNS
+     - Global route overflow
+     - Violations after iterations 0, 1, 16
+     - Markers after the mending
+   * - T32 (rebuilt)
+     - -332.2 ps, -77.2 ns
+     - 193,934
+     - 82,252, 2,004, 1,739
+     - 20 (9 shorts, 6 of them M7)
+   * - T35
+     - -310.7 ps, -136.0 ns
+     - 273,544
+     - 81,429, 1,319, 302
+     - 17 (2 shorts, 1 of them M7)
+
+One M7 short is left, ``frq_key[29]`` against ``frt_data[781]`` at
+x = 434.2 um, where the control pins now end. The M7 shorts therefore follow
+the control pins, the ``frq_key`` outputs among them, wherever they stand.
+The detailed route converged far better, but the global route's overflow
+rose by 41%, its worst band moved to x = 600 to 650 um of the spine's south
+edge (7,363 tracks), and the placed TNS nearly doubled, since the fill data
+now reaches the spine further east, away from the tracker. T35 is not kept.
+A next attempt can keep T32's order and leave free tracks around the
+``frq_key`` pins alone, or reroute T35's few markers by the ECO above.

@@ -53,6 +53,26 @@ gate-level bench only); see ``jec_slice_route.rst``.
 Top
 ---
 
+Run T32, electrical only
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+T32's layout (rebuilt from commit af611dc), with ``signoff run
+signoff/jesolo_ec.toml -j 4 --only electrical`` in an output folder of its
+own, 40 minutes:
+
+::
+
+  OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 254 pins over; worst load_slew54357/A 0.9098 ns
+             (at most 0.32), frt_data[891] 0.5617 ns
+        fail slew/func/TT: 12 pins over; FF: 6 pins over (the same in mode
+             shift)
+
+The port buffer item passes: the buffers that T32's route stage puts back on
+the five ``frt_data`` inputs close it. The slew misses stay, 254 pins against
+T29's 231, with one input port (``frt_data[891]``) among them. No other check
+ran on T32.
+
 Run T29, whole, second start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

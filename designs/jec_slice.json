@@ -71,15 +71,16 @@
       "rtl/jec_core_regs.sv",
       "rtl/jec_ingress.sv",
       "rtl/jec_resp_bank.sv",
+      "rtl/jec_round_robin.sv",
       "rtl/jec_tracker_age.sv",
-      "rtl/jec_tracker_fetch.sv",
       "rtl/jec_tracker_fill.sv",
-      "rtl/jec_tracker_giveup.sv",
-      "rtl/jec_tracker_picker.sv",
       "rtl/jec_tracker_reports.sv",
       "rtl/jec_tracker_rows.sv",
       "rtl/jec_tracker_slots.sv",
       "rtl/jec_collector.sv",
+      "rtl/jec_tracker_fetch.sv",
+      "rtl/jec_tracker_giveup.sv",
+      "rtl/jec_tracker_picker.sv",
       "rtl/jec_tracker.sv",
       "rtl/jesolo_ec.sv",
       "tb/models/jec_macro_counts_pkg.sv",

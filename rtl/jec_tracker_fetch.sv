@@ -39,11 +39,16 @@ module jec_tracker_fetch
   logic [ROW_ENTRIES-1:0] send_first;
   logic send_any;
 
-  jec_first #(
+  // Rows take turns for the credits, so a row with sectors wanted is sent before any other
+  // row is sent twice.
+  jec_round_robin #(
     .WIDTH      (ROW_ENTRIES),
     .INDEX_BITS (ROW_INDEX_BITS)
   ) u_send_pick (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
     .request (send_ready),
+    .advance (send),
     .first   (send_first),
     .index   (send_index),
     .any     (send_any)

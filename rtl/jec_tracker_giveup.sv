@@ -63,9 +63,10 @@ module jec_tracker_giveup
   logic [ROW_ENTRIES-1:0] receiver_onehot;
 
   // SELECTION
-  // Owed victims go first, because their slots wait for them before replaying. The
-  // candidate is registered, then its key, the waiting rows of its set, the oldest of them,
-  // and the check against the tables, one step a cycle.
+  // Owed victims and idle rows take turns while both wait, and each kind is picked in
+  // rotating order, so no slot or row waits behind a stream of newer ones. The candidate is
+  // registered, then its key, the waiting rows of its set, the oldest of them, and the check
+  // against the tables, one step a cycle.
   logic any_owed;
   logic any_idle;
   logic [WAIT_SLOTS-1:0] owed_onehot;
@@ -76,24 +77,41 @@ module jec_tracker_giveup
   logic [ROW_INDEX_BITS-1:0] owed_row;
   logic [WAY_BITS-1:0] owed_victim;
   logic [WAY_BITS-1:0] idle_way;
+  logic take_owed;
+  logic last_owed;
 
   assign idle_candidates = idle & ~busy_now;
+  assign take_owed = any_owed && (!any_idle || !last_owed);
 
-  jec_first #(
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      last_owed <= 1'b0;
+    end else if ((stage == EMPTY) && (any_owed || any_idle)) begin
+      last_owed <= take_owed;
+    end
+  end
+
+  jec_round_robin #(
     .WIDTH      (WAIT_SLOTS),
     .INDEX_BITS (SLOT_BITS)
   ) u_owed_pick (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
     .request (owed),
+    .advance ((stage == EMPTY) && take_owed),
     .first   (owed_onehot),
     .index   (owed_first),
     .any     (any_owed)
   );
 
-  jec_first #(
+  jec_round_robin #(
     .WIDTH      (ROW_ENTRIES),
     .INDEX_BITS (ROW_INDEX_BITS)
   ) u_idle_pick (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
     .request (idle_candidates),
+    .advance ((stage == EMPTY) && !take_owed),
     .first   (idle_onehot),
     .index   (idle_first),
     .any     (any_idle)
@@ -198,10 +216,10 @@ module jec_tracker_giveup
 
   always_ff @(posedge clk) begin
     if (stage == EMPTY) begin
-      from_slot <= any_owed;
+      from_slot <= take_owed;
       slot <= owed_first;
-      row <= any_owed ? owed_row : idle_first;
-      way <= any_owed ? owed_victim : idle_way;
+      row <= take_owed ? owed_row : idle_first;
+      way <= take_owed ? owed_victim : idle_way;
     end
     if (stage == KEYING) begin
       key_slice <= row_slice[row];

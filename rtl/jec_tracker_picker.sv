@@ -103,11 +103,16 @@ module jec_tracker_picker
 
   assign replay_candidates = replay_ready & ~owed;
 
-  jec_first #(
+  // The pick rotates from the slot offered last, so a ready slot waits for at most one
+  // offer of every other slot.
+  jec_round_robin #(
     .WIDTH      (WAIT_SLOTS),
     .INDEX_BITS (SLOT_BITS)
   ) u_replay_pick (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
     .request (replay_candidates),
+    .advance (!replay_offer),
     .first   (replay_first),
     .index   (replay_first_index),
     .any     (replay_any)

@@ -59,6 +59,12 @@ module jec_noc_model (
     was_in_reset = 1'b1;
   end
 
+  // Deepen the request queue; the added credits are granted one a cycle from the next step.
+  function automatic void add_request_credits(input int count);
+    request_credits += count;
+    grant_backlog += count;
+  endfunction
+
   function automatic bit idle();
     for (int index = 0; index < pending.size(); index++) begin
       if (!pending[index].discard) begin

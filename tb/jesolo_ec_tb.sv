@@ -1615,6 +1615,118 @@ module jesolo_ec_tb;
                (trial == 0) ? "west" : "east", answer_edge[missing_id[0]] - released,
                answer_edge[missing_id[1]] - released);
     end
+
+    // Misses of five rows in one set keep replays waiting while hits of the same slice take
+    // every free cycle. Each waiting lookup must still be answered within the bound.
+    section("replay waits under a one-slice stream");
+    replay_stream(replay_stream_cycles, 2000);
+  endtask
+
+  // REPLAY WAITS
+  int replay_stream_cycles = 3000;
+  bit watched [IDS];
+  longint watched_accept [IDS];
+  bit over_bound [IDS];
+  int worst_wait;
+
+  // Judge the wait of every outstanding lookup, and the whole wait of every lookup answered
+  // since the last call.
+  function automatic void judge_waits(input int bound);
+    for (int id = 0; id < IDS; id++) begin
+      if (watched[id] && !(busy[id] && outstanding[id].accept_edge == watched_accept[id])) begin
+        int wait_cycles;
+        wait_cycles = int'(answer_edge[id] - watched_accept[id]);
+        if (wait_cycles > worst_wait) begin
+          worst_wait = wait_cycles;
+        end
+        if (over_bound[id]) begin
+          $display("  id %0d accepted at edge %0d answered after %0d cycles", id, watched_accept[id], wait_cycles);
+        end
+        watched[id] = 1'b0;
+        over_bound[id] = 1'b0;
+      end
+      if (busy[id]) begin
+        if (!watched[id]) begin
+          watched[id] = 1'b1;
+          watched_accept[id] = outstanding[id].accept_edge;
+        end
+        if (!over_bound[id] && now_edge - watched_accept[id] > bound) begin
+          fail($sformatf("lookup of key %h id %0d accepted at edge %0d unanswered after %0d cycles, over the %0d-cycle bound",
+                         outstanding[id].key, id, watched_accept[id], now_edge - watched_accept[id], bound));
+          over_bound[id] = 1'b1;
+        end
+        if (int'(now_edge - watched_accept[id]) > worst_wait) begin
+          worst_wait = int'(now_edge - watched_accept[id]);
+        end
+      end
+    end
+  endfunction
+
+  // Twenty-five rows of one slice, five of them in one set, looked up with mask 4'hF in a random
+  // order, a new lookup offered every cycle.
+  task automatic replay_stream(input int length, input int bound);
+    logic [31:0] rows [$];
+    int slice;
+    int crowded;
+    longint ended;
+
+    slice = int'(random_below(SLICES));
+    crowded = int'(random_below(SETS));
+    for (int row = 0; row < 25; row++) begin
+      int set;
+      set = (row < 5) ? crowded : (crowded + row - 4) % SETS;
+      rows.push_back(make_key(int'(random_below(TABLES)), slice, set, 1600 + row, 31));
+      if (slice_of(rows[row]) != slice || set_of(rows[row]) != set) begin
+        fail($sformatf("replay stream: key %h lands in slice %0d set %0d, not %0d and %0d", rows[row],
+                       slice_of(rows[row]), set_of(rows[row]), slice, set));
+      end
+    end
+    $display("replay stream: slice %0d, five rows in set %0d, %0d cycles", slice, crowded, length);
+
+    // NoC port with a fixed latency
+    drain("before the replay stream");
+    u_noc.latency_min = 15;
+    u_noc.latency_max = 15;
+    u_noc.in_order = 1'b1;
+    u_noc.add_request_credits(32 - u_noc.request_credits);
+    for (int id = 0; id < IDS; id++) begin
+      watched[id] = 1'b0;
+      over_bound[id] = 1'b0;
+    end
+    worst_wait = 0;
+
+    // Stream
+    u_driver.clear_measurement();
+    u_driver.measuring = 1'b1;
+    for (int cycle = 0; cycle < length; cycle++) begin
+      while (u_driver.queue.size() < 2) begin
+        lookup(rows[random_below(32'(rows.size()))], 4'b1111);
+      end
+      @(posedge clk);
+      judge_waits(bound);
+    end
+    u_driver.measuring = 1'b0;
+    u_driver.queue.delete();
+
+    // Drain, still judged
+    ended = now_edge;
+    while (!(u_driver.idle() && outstanding_count == 0) && now_edge < ended + 2 * bound) begin
+      @(posedge clk);
+      judge_waits(bound);
+    end
+    if (outstanding_count != 0) begin
+      fail($sformatf("replay stream: %0d lookups unanswered %0d cycles after the stream ended", outstanding_count,
+                     now_edge - ended));
+      report_outstanding();
+    end
+    judge_waits(bound);
+    drain("replay stream");
+
+    $display("FIGURE replay_wait_max_cycles %0d", worst_wait);
+    $display("replay stream: accepted %0d of %0d offered cycles (%0.2f%%), longest refusal %0d cycles",
+             u_driver.accepted_cycles, u_driver.offered_cycles,
+             percent(u_driver.accepted_cycles, u_driver.offered_cycles), u_driver.longest_refusal);
+    u_noc.in_order = 1'b0;
   endtask
 
   // RUN: TABLES
@@ -1980,6 +2092,163 @@ module jesolo_ec_tb;
     drain("slow random", 6000);
     u_noc.latency_min = 12;
     u_noc.latency_max = 40;
+
+    section("finished row gives its way up before the next miss");
+    finished_row_victim();
+  endtask
+
+  // FINISHED ROW AND THE LEAST RECENTLY USED WAY
+  // Set 15 of slice 7 receives ba65163e, 1c58153c, 3b70463c and 65694f3c in ways 0 to 3. The
+  // second hit of ba65163e leaves way 1 (1c58153c) least recently used, long after its fill,
+  // so the miss of efa1f83c must replace 1c58153c and keep ba65163e.
+  logic [31:0] victim_order [73] = '{
+    32'hba65163e, 32'h771d7fba, 32'hdef03f89, 32'hd19ca72e, 32'h56fd25b3, 32'hc96191f0, 32'he3968d93, 32'he480c4e9,
+    32'h3369d403, 32'h3525ad72, 32'h333f9efa, 32'h4ad4cbca, 32'hda515924, 32'h776db186, 32'h884c7b3d, 32'hf0fd7fa9,
+    32'h1c58153c, 32'hafc51d21, 32'h333f9efa, 32'h322ed8fa, 32'ha25704ea, 32'h9b0f502d, 32'he36401f1, 32'he2992760,
+    32'h21bc2836, 32'h8175bf27, 32'h20f7cb73, 32'h84cb8cf8, 32'h7f3f5d84, 32'heda6d703, 32'hd041b735, 32'h2c83d43f,
+    32'hb1bbd6a9, 32'h826f97ba, 32'ha92da3e9, 32'h0d9a91e8, 32'h0e22be2e, 32'h28ec56b2, 32'h8d8d3e86, 32'h20ebb185,
+    32'h3b70463c, 32'hfeed7ab0, 32'hd8039cfa, 32'h833c582c, 32'h8d8d3e86, 32'hc464deab, 32'h0e2e9184, 32'hb8bb1626,
+    32'h3d31acba, 32'h788e48f9, 32'hba65163e, 32'hf6c25b49, 32'h5a3ca4ea, 32'h2ccac834, 32'h62462af2, 32'h4f52f12e,
+    32'hab981086, 32'h65694f3c, 32'h4798ce85, 32'h2aa0a5ea, 32'h44ca20a8, 32'h3cb21923, 32'h329f0fab, 32'h2dbf3fc8,
+    32'h16e41ab0, 32'h1dc117bd, 32'h4c27e063, 32'h5bbfb824, 32'h9296ed2d, 32'h884c7b3d, 32'hba65163e, 32'hefa1f83c,
+    32'h1c58153c
+  };
+
+  function automatic bit set_waiting(input logic [31:0] key);
+    for (int id = 0; id < IDS; id++) begin
+      if (busy[id] && slice_of(outstanding[id].key) == slice_of(key) && set_of(outstanding[id].key) == set_of(key)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic finished_row_victim();
+    logic [31:0] kept;
+    logic [31:0] least_recent;
+    logic [31:0] entering;
+    logic [31:0] crowded [4];
+    longint start;
+    longint entering_fetch;
+
+    kept = 32'hba65163e;
+    least_recent = 32'h1c58153c;
+    entering = 32'hefa1f83c;
+    crowded = '{kept, least_recent, 32'h3b70463c, 32'h65694f3c};
+    foreach (crowded[index]) begin
+      if (slice_of(crowded[index]) != 7 || set_of(crowded[index]) != 15) begin
+        fail($sformatf("key %h lands in slice %0d set %0d, not slice 7 set 15", crowded[index],
+                       slice_of(crowded[index]), set_of(crowded[index])));
+      end
+    end
+    if (slice_of(entering) != 7 || set_of(entering) != 15) begin
+      fail($sformatf("key %h lands in slice %0d set %0d, not slice 7 set 15", entering, slice_of(entering),
+                     set_of(entering)));
+    end
+
+    // Empty cache, as after reset
+    drain("before the victim order");
+    maintenance(32'h1, "sweep before the victim order", 32'h2);
+    u_noc.latency_min = 20;
+    u_noc.latency_max = 20;
+    u_noc.in_order = 1'b1;
+
+    // Lookups in order, each held back while its set has one unanswered
+    start = now_edge;
+    foreach (victim_order[index]) begin
+      wait_driver_idle("victim order");
+      while (set_waiting(victim_order[index])) begin
+        @(posedge clk);
+      end
+      lookup(victim_order[index], 4'b1111);
+    end
+    wait_driver_idle("victim order");
+    drain("victim order");
+    if (!u_noc.fetch_edge.exists(entering)) begin
+      fail($sformatf("no fetch of key %h, which is new to its set", entering));
+      entering_fetch = now_edge;
+    end else begin
+      entering_fetch = u_noc.fetch_edge[entering];
+    end
+    $display("victim order: %h fetched %0d cycles after the first lookup", entering, entering_fetch - start);
+
+    // Least recently used row replaced
+    if (u_noc.fetch_edge[least_recent] <= entering_fetch) begin
+      fail($sformatf("key %h hit after %h missed in its set: the least recently used way was kept", least_recent,
+                     entering));
+    end
+
+    // Recently used row kept
+    lookup(kept, 4'b1111);
+    drain("recently used row");
+    if (u_noc.fetch_edge[kept] > entering_fetch) begin
+      fail($sformatf("key %h fetched again at edge %0d after %h missed at edge %0d: its way was taken instead of the least recently used one",
+                     kept, u_noc.fetch_edge[kept], entering, entering_fetch));
+    end
+    u_noc.in_order = 1'b0;
+    u_noc.latency_min = 12;
+    u_noc.latency_max = 40;
+  endtask
+
+  // RUN: ONE SLICE
+  // Every lookup goes to slice 0, four sectors each, one offered every cycle. Two rows of every
+  // set are hit. About one lookup in twelve brings a new row, which now and then displaces a
+  // hit row, so about 10% miss.
+  task automatic test_one_slice();
+    logic [31:0] lookups;
+    logic [31:0] partial;
+    logic [31:0] misses;
+    real start_ns;
+    real end_ns;
+    int warm_up;
+    int window;
+
+    warm_up = 500;
+    window = 4000;
+    watchdog_cycles = 14000;
+    working.delete();
+    for (int row = 0; row < 2 * SETS; row++) begin
+      working.push_back(make_key(int'(random_below(TABLES)), 0, row % SETS, row, 41));
+    end
+    warm(4'b1111, "one slice warm-up");
+    clear_counters();
+    u_noc.latency_min = 20;
+    u_noc.latency_max = 60;
+
+    fresh_index = 0;
+    for (int cycle = 0; cycle < warm_up + window; cycle++) begin
+      if (cycle == warm_up) begin
+        start_ns = $realtime;
+        u_driver.clear_measurement();
+        u_driver.measuring = 1'b1;
+      end
+      while (u_driver.queue.size() < 2) begin
+        if (random_below(100) < 8) begin
+          lookup(make_key(int'(random_below(TABLES)), 0, int'(random_below(SETS)), fresh_index % 2048,
+                          42 + fresh_index / 2048), 4'b1111);
+          fresh_index++;
+        end else begin
+          lookup(working[random_below(32'(working.size()))], 4'b1111);
+        end
+      end
+      @(posedge clk);
+    end
+    u_driver.measuring = 1'b0;
+    end_ns = $realtime;
+    u_driver.queue.delete();
+    drain("one slice");
+
+    read_counter(REG_CNT_LOOKUPS, lookups);
+    read_counter(REG_CNT_PARTIAL, partial);
+    read_counter(REG_CNT_MISSES, misses);
+    $display("FIGURE one_slice_start_ns %0.3f", start_ns);
+    $display("FIGURE one_slice_end_ns %0.3f", end_ns);
+    $display("FIGURE one_slice_rate_pct %0.2f", percent(u_driver.accepted_cycles, u_driver.offered_cycles));
+    $display("FIGURE one_slice_miss_pct %0.2f", percent(longint'(partial) + longint'(misses), longint'(lookups)));
+    if (u_driver.accepted_per_slice[0] != u_driver.accepted_count) begin
+      fail($sformatf("one slice: %0d of %0d lookups outside slice 0",
+                     u_driver.accepted_count - u_driver.accepted_per_slice[0], u_driver.accepted_count));
+    end
   endtask
 
   // RUN: AXI
@@ -2820,6 +3089,8 @@ module jesolo_ec_tb;
   string test_name;
 
   initial begin
+    // Longer replay stream, for a mended replay pick
+    void'($value$plusargs("replay_cycles=%d", replay_stream_cycles));
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2837,6 +3108,7 @@ module jesolo_ec_tb;
       "axi_reset": test_axi_reset();
       "ecc": test_ecc();
       "bist": test_bist();
+      "one_slice": test_one_slice();
       default: fail({"unknown test ", test_name});
     endcase
     end_run(test_name);

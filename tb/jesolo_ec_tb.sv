@@ -2130,6 +2130,10 @@ module jesolo_ec_tb;
     logic [31:0] crowded [4];
     longint start;
     longint entering_fetch;
+    bit offered [$size(victim_order)];
+    int remaining;
+    int least_recent_first;
+    longint least_recent_answered;
 
     kept = 32'hba65163e;
     least_recent = 32'h1c58153c;
@@ -2153,14 +2157,47 @@ module jesolo_ec_tb;
     u_noc.latency_max = 20;
     u_noc.in_order = 1'b1;
 
-    // Lookups in order, each held back while its set has one unanswered
+    // Lookups in order within each set
+    // A key waits for every earlier key of its own slice and set to be answered, and only
+    // for those, so later keys of other sets are offered ahead of it.
     start = now_edge;
+    offered = '{default: 1'b0};
+    remaining = $size(victim_order);
+    least_recent_first = -1;
+    least_recent_answered = 0;
     foreach (victim_order[index]) begin
-      wait_driver_idle("victim order");
-      while (set_waiting(victim_order[index])) begin
-        @(posedge clk);
+      if (least_recent_first < 0 && victim_order[index] == least_recent) begin
+        least_recent_first = index;
       end
-      lookup(victim_order[index], 4'b1111);
+    end
+    while (remaining > 0) begin
+      int next;
+      bit held [int];
+      if (least_recent_answered == 0 && offered[least_recent_first] && u_driver.idle() &&
+          !set_waiting(least_recent)) begin
+        least_recent_answered = now_edge;
+      end
+
+      next = -1;
+      held.delete();
+      if (u_driver.idle()) begin
+        foreach (victim_order[index]) begin
+          int place;
+          place = slice_of(victim_order[index]) * SETS + set_of(victim_order[index]);
+          if (!offered[index]) begin
+            if (next < 0 && !held.exists(place) && !set_waiting(victim_order[index])) begin
+              next = index;
+            end
+            held[place] = 1'b1;
+          end
+        end
+      end
+      if (next >= 0) begin
+        lookup(victim_order[next], 4'b1111);
+        offered[next] = 1'b1;
+        remaining--;
+      end
+      @(posedge clk);
     end
     wait_driver_idle("victim order");
     drain("victim order");
@@ -2170,7 +2207,8 @@ module jesolo_ec_tb;
     end else begin
       entering_fetch = u_noc.fetch_edge[entering];
     end
-    $display("victim order: %h fetched %0d cycles after the first lookup", entering, entering_fetch - start);
+    $display("victim order: %h answered %0d and %h fetched %0d cycles after the first lookup", least_recent,
+             least_recent_answered - start, entering, entering_fetch - start);
 
     // Least recently used row replaced
     if (u_noc.fetch_edge[least_recent] <= entering_fetch) begin
@@ -2179,9 +2217,11 @@ module jesolo_ec_tb;
     end
 
     // Recently used row kept
+    // Once efa1f83c has taken way 1, the last miss of 1c58153c may take way 0 while the ways
+    // of 3b70463c and 65694f3c are still pinned. A fetch of ba65163e counts only when 1c58153c hit.
     lookup(kept, 4'b1111);
     drain("recently used row");
-    if (u_noc.fetch_edge[kept] > entering_fetch) begin
+    if (u_noc.fetch_edge[kept] > entering_fetch && u_noc.fetch_edge[least_recent] <= entering_fetch) begin
       fail($sformatf("key %h fetched again at edge %0d after %h missed at edge %0d: its way was taken instead of the least recently used one",
                      kept, u_noc.fetch_edge[kept], entering, entering_fetch));
     end

@@ -1619,6 +1619,7 @@ module jesolo_ec_tb;
     // Misses of five rows in one set keep replays waiting while hits of the same slice take
     // every free cycle. Each waiting lookup must still be answered within the bound.
     section("replay waits under a one-slice stream");
+    watchdog_cycles = now_edge + replay_stream_cycles + 10000;
     replay_stream(replay_stream_cycles, 2000);
   endtask
 

@@ -80,3 +80,12 @@ reason = "scan flops replace the flops after the floorplan and the chains are st
 synth = "build/jec_slice/1_synth.v"
 def = "build/jec_slice/6_final.def"
 gds = "build/jec_slice/6_final.gds"
+
+# POWER
+# Power and IR drop at the load of one busy slice: every lookup hashed to slice
+# 0, four sectors each, about 10% missing (bench run one_slice, its steady
+# window).
+[power]
+workload = "+test=one_slice"
+from_ns = "one_slice_start_ns"
+to_ns = "one_slice_end_ns"

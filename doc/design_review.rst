@@ -13,7 +13,8 @@ and the stretched slice reset) were reviewed again by a reviewer with no part
 in them, who worked cases through them and ran the testbench on a copy; R1 to
 R6 are its findings. A later trial of a port stage behind the response banks
 was reviewed the same way, with directed tests on copies; R7 and R8 are its
-findings. Every fix below is part of the
+findings. R9 and R10 were found later by directed streams through the
+testbench. Every fix below is part of the
 `specification <specification.rst>`__.
 
 The last column names the testbench run, protocol model or flow run that
@@ -243,9 +244,10 @@ the run records.
      - serious
      - A tracker op that has waited 16 cycles forces ``lkp_ready`` low for one
        cycle. This costs at most one lookup in 17 on such a stream, and
-       nothing measurable on hashed traffic.
-     - testbench ``backpressure`` (starvation guard), ``workload``
-       (``FIGURE lookup_rate_pct``)
+       nothing measurable on hashed traffic. Which replay the guard lets in is
+       decided in rotating order (R9).
+     - testbench ``backpressure`` (starvation guard, replay waits under a
+       one-slice stream), ``workload`` (``FIGURE lookup_rate_pct``)
    * - S4
      - A fetch is in flight when ``rst_n`` falls. The memory behind the NoC
        keeps running and its reply arrives after reset, when a new fetch has
@@ -272,7 +274,7 @@ the run records.
        ``L + 30``. The workload at a fixed NoC latency of 225 cycles accepts
        87.8% of cycles, at 185 cycles 88.6%.
      - serious
-     - The bound is corrected to about 130 cycles (93 ns) in the
+     - The bound is corrected to 140 cycles (100 ns) in the
        specification and the integration notes. Raising it (an earlier
        return of a full hit's reservation, an overlapping give-up engine) is
        left open.
@@ -341,3 +343,26 @@ the run records.
        -109.5 ns without it (runs T26, T24). Any later version must count the
        stage in the drain and gate the select copies.
      - top placement runs (``runs/jesolo_ec_place.rst``)
+   * - R9
+     - A stream of four-sector lookups into one slice, 25 rows with five in
+       one set, a lookup offered every cycle. The replay pick took the
+       lowest-numbered ready slot, and replays into that half entered only
+       through the guard, so a high-numbered slot waited as long as the
+       stream lasted (5,990 cycles in a 6,000-cycle stream).
+     - serious
+     - Ready replays are picked in rotating order, starting after the slot
+       picked last. Owed victims, idle rows and fill requests are picked the
+       same way.
+     - testbench ``backpressure``, section "replay waits under a one-slice
+       stream" (every lookup answered within 2,000 cycles); the RTL without
+       the fix fails it on every seed tried
+   * - R10
+     - A row that has finished waits behind lower-numbered idle rows for its
+       ``UNPIN`` (about 300 cycles in a run of 73 lookups), so a later miss in
+       its set finds its way still pinned and evicts a recently used row
+       instead of the least recently used one.
+     - serious
+     - Idle rows are given up in rotating order, and take turns with owed
+       victims.
+     - testbench ``tables``, section "finished row gives its way up before
+       the next miss"; the RTL without the fix fails it

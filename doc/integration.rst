@@ -56,6 +56,8 @@ Resets and their sequencing
 - After ``rst_n`` rises the block sweeps its cache. ``lkp_ready`` and the
   fill-return credits come up when the sweep has ended, more than 72 cycles
   later. STATUS bit 0 (CORE_READY) shows the same point to software.
+  ``lkp_ready`` is registered from the state that CORE_READY shows, so it
+  follows CORE_READY by one core cycle, rising and falling.
 
 Credits
 =======
@@ -68,7 +70,7 @@ Credits
 - Fill returns. The block grants two return credits after its sweep and one
   each time a return buffer is freed. The NoC port must send ``frt_valid`` only
   against a credit, with the request's tag and mask.
-- A fill round trip below about 130 cycles (93 ns) keeps the sustained lookup
+- A fill round trip of at most 140 cycles (100 ns) keeps the sustained lookup
   rate of 95%.
   Longer round trips slow lookups through ``lkp_ready`` but lose none.
 
@@ -112,23 +114,33 @@ Views
 =====
 
 Each level is built under ``build/`` by make, and nothing built is committed.
-The flow reaches placement today, so the views below come from the placed
-database. GDS, the routed netlist and SPEF will come from the routed
-database once the flow routes, and are not built yet.
+Every view below but the synthesized and placed netlists comes from the
+final database, which is the routed database with its filler cells.
 
 =========================  =====================================  ==================================
 View                       File                                   Target
 =========================  =====================================  ==================================
 netlist, synthesized       ``build/LEVEL/1_synth.v``              ``make synth-slice``, ``synth-top``
 netlist, placed            ``build/LEVEL/3_place.v``              ``make place-slice``, ``place-top``
+netlist, routed            ``build/LEVEL/6_final.v``              ``make final-slice``, ``final-top``
+DEF, routed                ``build/LEVEL/6_final.def``            ``make final-slice``, ``final-top``
+GDS                        ``build/LEVEL/6_final.gds``            ``make gds-slice``, ``gds-top``
 LEF abstract               ``build/LEVEL/LEVEL.lef``              ``make views-slice``, ``views-top``
 Liberty, three corners     ``build/LEVEL/LEVEL_slow.lib``,        ``make views-slice``, ``views-top``
                            ``_typical.lib``, ``_fast.lib``
+SPEF, three corners        ``build/LEVEL/LEVEL_slow.spef``,       ``make views-slice``, ``views-top``
+                           ``_typical.spef``, ``_fast.spef``
 SDC, modes func and shift  ``constraints/LEVEL_func.sdc``,        source files, no build
                            ``constraints/LEVEL_shift.sdc``
-GDS                        not built yet
-SPEF                       not built yet
 =========================  =====================================  ==================================
+
+- The GDS holds the standard cells' layouts and the slices. The kit has no
+  layout for its SRAM macros, so each memory is an empty cell of its name.
+- The LEF, Liberty and SPEF views are written after the flow's own
+  extraction of the final database. The top's cannot be built at present:
+  its routed database keeps router shorts, which the extraction refuses, so
+  ``make views-top`` fails. The sign-off command extracts the top by its own
+  means, and the flat timing reads that extraction.
 
 ``LEVEL`` is ``jec_slice`` or ``jesolo_ec``. The top's views are the ones the
 chip needs, and the slice's are used by the top's own flow.

@@ -82,6 +82,9 @@ which ``lkp_ready`` is low.
 - IDs of lookups that are taken and not yet answered must be distinct. This is
   the requester's rule.
 - Every lookup taken is answered exactly once, unless ``rst_n`` falls first.
+- At most 82 lookups are taken and not yet answered. Each holds one of 64
+  waiting slots until its response is written into a response bank, and the
+  two banks hold 9 responses each.
 
 A response is taken at the edge at which ``rsp_valid`` and ``rsp_ready`` are
 both high. While ``rsp_valid`` is high and ``rsp_ready`` low, every ``rsp_``
@@ -147,7 +150,8 @@ Registers
 =========
 
 The registers are on ``aclk``, at 12-bit byte addresses, with 32-bit
-word-aligned data. ``wstrb`` is honoured per byte on read-write registers.
+word-aligned data. Address bits 1:0 are ignored. ``wstrb`` is honoured per
+byte on read-write registers.
 The slave takes one write (address and data) and one read at a time, and its
 ready outputs stay low until the response of the one in progress is taken.
 
@@ -160,7 +164,7 @@ Address        Name                    Access  Content
 0x010..0x02C   HOT_MASK0..HOT_MASK7    RW      bits ``4j+3:4j`` of HOT_MASKk hold the hot-sector mask of table ``8k+j``, reset 0
 0x040          CNT_LOOKUPS             RO      lookups taken
 0x044          CNT_HITS                RO      full hits, first pass only (replays are not counted)
-0x048          CNT_PARTIAL             RO      partial hits (tag match, a requested sector not valid)
+0x048          CNT_PARTIAL             RO      partial hits (tag match, a requested sector not valid), first pass only
 0x04C          CNT_MISSES              RO      misses (no tag match), first pass only
 0x050          CNT_FETCHES             RO      fill requests sent
 0x054          CNT_CORRECTED           RO      64-bit words corrected
@@ -173,8 +177,10 @@ STATUS:
 Bits     Name         Meaning
 =======  ===========  =============================================================
 0        CORE_READY   core out of reset and not draining, sweeping or running BIST
-1        SWEEP_DONE   set when a sweep ends, cleared when one starts
-2        BIST_DONE    set when a BIST ends, cleared when one starts
+1        SWEEP_DONE   set when a sweep ends, cleared when a sweep command reaches the
+                      core, before its drain, and left as it was by a BIST
+2        BIST_DONE    set when a BIST ends, cleared with BIST_FAIL when a BIST command
+                      reaches the core, before its drain
 3        BUSY         drain, sweep or BIST running
 15:8     BIST_FAIL    one bit per slice, from the last BIST
 =======  ===========  =============================================================
@@ -182,7 +188,8 @@ Bits     Name         Meaning
 - CTRL acts only on bits 0 and 1 of a write with ``wstrb[0]`` set. Writing
   both bits runs BIST, which ends with a sweep. Writing neither has no effect.
 - Counters are 32 bits, wrap, count in the core domain and are cleared by
-  ``rst_n``. Writing any value to a counter clears it, with response OKAY.
+  ``rst_n``. Writing any value to a counter clears it, whatever its strobes,
+  with response OKAY.
 - CTRL and the counters are core-domain registers. A read or write of one of
   them while CORE_READY is low (core in reset, sweeping after reset, draining,
   sweeping or running BIST) gets SLVERR and has no effect, and the read data
@@ -197,6 +204,22 @@ Bits     Name         Meaning
 - A counter clear acts at a core edge within two core cycles after the write
   response is offered. Events up to four core cycles before the response may
   be lost with it, and every event after that edge is counted.
+- A counter holds an event from the core edge given below, and a read whose
+  data is sampled at a later edge includes it. Edges are counted from the
+  lookup's acceptance edge 0.
+
+  =================  ==============================================================
+  Counter            Holds the event from
+  =================  ==============================================================
+  CNT_LOOKUPS        edge 2
+  CNT_HITS           edge 9, two edges after the response is written into its bank
+  CNT_PARTIAL        edge 7, two edges after the slice's report reaches the tracker
+  CNT_MISSES         edge 7, as CNT_PARTIAL
+  CNT_FETCHES        the edge after the one at which its ``frq_valid`` is sampled
+  CNT_CORRECTED      two edges after the response that carries the word is written
+                     into its bank, edge 9 on the first pass
+  CNT_UNCORRECTABLE  as CNT_CORRECTED
+  =================  ==============================================================
 
 Where requests meet
 ===================
@@ -252,6 +275,10 @@ at which ``rst_n`` is sampled high, and edge A the first rising edge of
 
 - While ``aresetn`` is low the slave's ready and valid outputs are low, and
   it takes no request. A request in progress is dropped without a response.
+  A write whose address and data have both been taken acts at the next
+  ``aclk`` edge, where its response is registered. If ``aresetn`` is sampled
+  low at that edge the write has no effect, and after it only the response
+  is dropped.
 - Every HOT_MASK register returns to 0, so misses fetch only their requested
   sectors until the mask is written again.
 - Lookups, responses, fills, counters, STATUS and a sweep or BIST in progress

@@ -191,7 +191,9 @@ The fill tracker at the top owns every fetch. It holds:
   its valid, in-flight and wanted sectors. The entry's index is the fill
   request's tag. An entry lives from the row's first report until the marker
   of the row's last op has returned.
-- 64 waiting slots, one per lookup that is accepted and not yet answered.
+- 64 waiting slots, one per lookup that is accepted and whose response is not
+  yet written into a response bank. The slot is freed at the edge after that
+  write.
 - a report queue of 16 entries between the slices and the tracker.
 - two fill-return buffers. The front buffer, which drives the fill data into
   the slices, holds its data once for each half of the spine, so each copy
@@ -205,8 +207,10 @@ Reports are handled one a cycle, in the order in which each slice sent them.
   what is valid, are wanted.
 - A report for a row with an entry merges. The row keeps its way, and a
   victim that the slice chose for the report is given back. Requested sectors
-  that are valid or in flight are shared, and the rest are added to the
-  wanted sectors.
+  that are valid, in flight or wanted are shared. When a requested sector is
+  neither valid, in flight nor wanted, it is added to the wanted sectors
+  together with the table's hot-sector mask less what is valid, in flight or
+  wanted.
 - A row has at most one transfer in flight. Its wanted sectors leave in one
   transfer when none is out, so at most one fetch is in flight for any sector
   and ``frq_tag`` is unique among requests in flight.
@@ -219,6 +223,20 @@ Reports are handled one a cycle, in the order in which each slice sent them.
 - A row gives its way up once it has no transfer in flight, no wanted sectors
   and no lookup attached. Its replays are issued before the ``UNPIN``, so they
   reach the slice first.
+- The op queue takes a fill first, then a way from the give-up engine, then a
+  replay. Ready replays are picked in rotating slot order, starting after the
+  slot picked last, so a ready slot is picked before any other slot is picked
+  twice. The give-up engine takes owed victims and idle rows in turn while
+  both wait, each in rotating order, and one give-up takes at least six
+  cycles. An idle row is therefore served after at most 63 other give-ups
+  (31 idle rows and 32 owed victims), and an owed victim after at most 127
+  (63 owed victims and 64 idle rows). Fill requests are sent in rotating row
+  order as credits allow.
+- Under a stream of lookups into one slice, where tracker ops for that slice
+  enter through the starvation guard, a lookup is answered within 2,000
+  cycles of its acceptance. The testbench's ``backpressure`` run checks this
+  bound on a 3,000-cycle stream (1,511 cycles at most in the simulator's
+  run).
 
 The rules below keep the tracker's view in step with the slices. They were
 settled with the message model (`protocol_models.rst <protocol_models.rst>`__),
@@ -667,14 +685,19 @@ An accepted lookup reserves a row entry from acceptance until its report is
 handled or its response is written, about 10 cycles, so about 10 entries are
 reserved at one lookup a cycle and 22 are left for pending rows. A row holds
 its entry for the fill round trip ``L`` and about 30 cycles more (report, fill,
-pick, replay, the give-up engine, ``UNPIN`` and its marker). With at most one
-new row per 10 lookups the sustained rate holds while
-``0.1 x (L + 30) < 22``, that is for ``L`` up to about 130 cycles (93 ns).
-The waiting slots allow ``(64 - 10) / 0.1 = 540`` cycles. Beyond that
-admission slows the lookups rather than losing them (D4, S2). A run of the
-workload at fixed NoC latencies on a copy of the design gave 97.3% at 40
-cycles, 95.0% at 140, 88.6% at 185 and 76.5% at 300 (R1); the testbench's own
-runs use 20 to 60 cycles.
+pick, replay, the give-up engine, ``UNPIN`` and its marker). New rows arrive
+at about one per 10 lookups, so on average ``0.1 x (L + 30)`` rows are
+pending, and the count varies about that mean by about its square root.
+Admission stops whenever the count reaches the 22 free entries, so the rate
+keeps 95% only while the mean stays about one standard deviation below them:
+``0.1 x (L + 30) + sqrt(0.1 x (L + 30)) < 22``, that is for ``L`` up to about
+145 cycles. The mean alone would allow 190 cycles. The one-deviation margin
+is an estimate, and the runs below agree with it. The waiting slots allow
+``(64 - 10) / 0.1 = 540`` cycles. Beyond that admission slows the lookups
+rather than losing them (D4, S2). A run of the workload at fixed NoC
+latencies on a copy of the design gave 97.3% at 40 cycles, 95.0% at 140,
+88.6% at 185 and 76.5% at 300 (R1), so the bound given for integration is
+140 cycles (100 ns). The testbench's own runs use 20 to 60 cycles.
 
 Two fill-return buffers sustain 0.1 fills a cycle while the credit loop
 (buffer freed, credit pulse, next ``frt_valid``) is shorter than 20 cycles.

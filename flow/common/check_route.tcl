@@ -44,14 +44,29 @@ verdict placement [expr {!$placement_error}] [expr {$placement_error ? $message 
 
 # SUPPLIES
 # The top has no supply pins, since its bumps feed the M9 straps, so its grid
-# is checked for connection alone.
+# is checked for connection alone. The grid check sees only the pins that are
+# on the net, so a supply pin without a net is looked for first.
+set loose [dict create VDD {} VSS {}]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      dict lappend loose [expr {$kind eq "POWER" ? "VDD" : "VSS"}] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
 foreach supply {VDD VSS} {
   set options {}
   if {[llength [[$block findNet $supply] getBTerms]] == 0} {
     lappend options -dont_require_terminals
   }
   set grid_error [catch {check_power_grid -net $supply {*}$options} message]
-  verdict supply_$supply [expr {!$grid_error}] [expr {$grid_error ? $message : "every pin on the grid"}]
+  set pins [dict get $loose $supply]
+  if {[llength $pins] > 0} {
+    verdict supply_$supply 0 "[llength $pins] supply pins without a net: [lrange $pins 0 4]"
+  } else {
+    verdict supply_$supply [expr {!$grid_error}] [expr {$grid_error ? $message : "every pin on the grid"}]
+  }
 }
 
 # WIRING

@@ -263,9 +263,13 @@ the run records.
        (52.5 mW at 1.25 times), eight times its share, while the grids and
        the IR split assume the share.
      - serious
-     - The specification derives what the slice and top grids must carry for
-       that load. The IR run with one-slice activity has not been run yet.
-     - ``ir`` at slice and top with one-slice activity
+     - Both levels' sign-off IR runs use the activity of one busy slice. The
+       slice grid has denser M5 straps and a grid of its own for the tag
+       memories, and is within its share at that load (0.45% on VDD), but
+       not at 1.25 times it (0.57%). The top's run charges all eight slices
+       the busy slice's power.
+     - sign-off ``ir`` at slice and top with the testbench run
+       ``one_slice`` (``runs/jec_slice_route.rst``, ``runs/signoff.rst``)
 
    * - R1
      - The fill-latency bound given for integration (225 cycles) assumed that

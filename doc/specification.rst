@@ -723,9 +723,11 @@ IR drop split
 -------------
 
 The limit is 3% per rail at 1.25 times full load, which is 2.4% at full load.
-The IR runs use the workload's activity, and that run may accept only 95% of
-cycles, so its current can be 5% below full load. The drops measured with it
-must add up to at most 2.4% x 0.95 = 2.28% (D12).
+The workload run may accept only 95% of cycles, so its current can be 5%
+below full load. The drops measured with it must add up to at most
+2.4% x 0.95 = 2.28% (D12). The sign-off IR runs now use the heavier load of
+one busy slice (below). We also scale those drops by 1.25 and hold them to
+the same shares, which is stricter than this split, and list what misses.
 
 ===========  =========  ==============
 Level        Limit      At 0.63 V
@@ -768,8 +770,20 @@ at 0.63 V, eight times its share on hashed traffic (5.25 mW). Most of it
   5.8 of each rail, so each VDD bump above it carries about 14 mA of SRAM
   current and little of it has to flow sideways from other slices.
 
-The busy slice's standard-cell current is to be measured at first synthesis.
-The IR run with this activity has not been run yet.
+A slice runs one op a cycle, and each miss brings a fill, a replay and an
+``UNPIN`` into it, so a stream into one slice with 10% misses is accepted in
+about 1 / 1.3 = 77% of cycles. The testbench's ``one_slice`` run offers such
+a stream and gives this load. Both levels' sign-off IR runs use its
+activity. By the kit's Liberty every memory access costs the same, so the
+slice draws 76 mW in that run, the tag memories as much as the data
+memories.
+
+- The slice grid has M5 straps every 2.7 um over the whole core, and the
+  short tag memories have their own denser and wider M5 straps. The drop is
+  0.45% on VDD (at a tag memory) and 0.36% on VSS, within the slice's 0.55%.
+  At 1.25 times the load VDD reaches 0.57%, which is listed as open.
+- The top charges every slice the busy slice's power, so its run carries
+  eight busy slices and overstates the load of one.
 
 Targets that the project measures itself
 ========================================

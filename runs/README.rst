@@ -77,6 +77,39 @@ level.
      - 0 router
      - 18,752
      - ``jec_slice_route.rst``
+   * - S6
+     - jec_slice
+     - commit 4272998 (grid for one busy slice)
+     - GDS, whole sign-off
+     - +28.3 (sign-off)
+     - 0
+     - +9.5 ps (sign-off)
+     - 812 tracks, no edge short
+     - 0 router
+     - 18,649
+     - ``jec_slice_route.rst``
+   * - S6a
+     - jec_slice
+     - trial 04:00 (S5 with a grid of its own for the tag memories)
+     - GDS, sign-off ``ir``
+     - -77.0 (flow)
+     - -5.89 (flow)
+     - +1.6 ps (flow)
+     - not recorded
+     - 0 router
+     - not recorded
+     - ``jec_slice_route.rst``
+   * - S6b
+     - jec_slice
+     - trial 04:58 (S6 with tag straps 0.312 um wide)
+     - GDS, sign-off ``ir`` and ``slack``
+     - +31.3 (sign-off)
+     - 0
+     - +9.3 ps (sign-off)
+     - not recorded
+     - 0 router
+     - not recorded
+     - ``jec_slice_route.rst``
    * - T1
      - jesolo_ec
      - trial 07:29
@@ -488,3 +521,15 @@ level.
      - not run
      - 251,768 at placement
      - ``jesolo_ec_place.rst``
+   * - T36
+     - jesolo_ec
+     - commit 4ed8c01 (rotating tracker picks), S5's slice views
+     - GDS; no extraction
+     - -301.5 (placement), -829.8 (clock tree)
+     - -127.6 (placement)
+     - -60.3 ps (clock tree, fast corner)
+     - 221,371 tracks
+     - 3 router markers, all M7 shorts (two between NoC port nets at
+       x = 563 um, one between rsp_data[14] and rsp_data[518] at x = 280 um)
+     - 250,115 at placement
+     - ``jesolo_ec_route.rst``

@@ -105,3 +105,75 @@ that note.
 Hold buffers remain about 6,700, most on the scan chains and at the
 memories' 50 ps hold. A chain order by clock arrival is the fix that this
 points to, and it has not been tried.
+
+S6: a grid for one busy slice
+-----------------------------
+
+Sign-off had judged the slice's IR drop on the workload run, where slice 0
+sees about one lookup in eight cycles. With the activity of the bench's
+``one_slice`` run (every lookup hashed to slice 0, four sectors, 9.75%
+missing), S5's layout failed:
+
+::
+
+  FAIL  ir  drop/VDD: 1.0926 % (at most 0.55), 7.65 mV at g_tag[0].u_sram.u_macro (90.313, 9.6)
+            drop/VSS: 0.943 % (at most 0.55), 6.6 mV at g_tag[2].u_sram.u_macro (90.313, 18.672)
+
+The slice draws 76.2 mW in that run, each of its 16 memories about 3.4 mW
+by the kit's Liberty, the tag memories included. A tag memory is 6 um tall.
+Its M5 straps ran only over it and its halo and met one or two M6 straps, so
+its whole current passed through a few V5 cuts. The worst standard cells
+(4.1 mV on VDD, 4.5 mV on VSS) sat on rails between M5 straps 5.4 um apart.
+
+Trials on copies of the slice, each run from the floorplan and judged by
+sign-off's ``ir`` and ``slack`` checks with the same activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - VDD drop
+     - VSS drop
+     - Sign-off setup, hold
+     - Flow's routed WNS
+   * - S5
+     - M5 every 5.4 um, memories' M5 every 2.7 um
+     - 1.093% (tag memory)
+     - 0.943% (tag memory)
+     - +26.3, +9.6 ps
+     - -11.7 ps
+   * - S6a
+     - S5 with the tag memories' M5 0.216 um wide every 1.35 um
+     - 0.617% (clock buffer)
+     - 1.102% (clock buffer, 7.72 mV)
+     - not run
+     - -77.0 ps
+   * - S6
+     - S6a with the core's M5 every 2.7 um
+     - 0.453% (tag memory, 3.17 mV)
+     - 0.356% (clock buffer, 2.49 mV)
+     - +28.3, +9.5 ps
+     - -18.5 ps
+   * - S6b
+     - S6 with tag straps 0.312 um wide
+     - 0.456% (tag memory, 3.19 mV)
+     - 0.342%
+     - +31.3, +9.3 ps
+     - -40.4 ps
+
+S6 is kept (commit 4272998): both rails are within the slice's share of
+0.55% at the load of the ``one_slice`` run. The requirement's load is 1.25
+times a load, and static drop scales with it, so S6's VDD drop becomes
+0.567% there, 0.017 points over the share. That miss stands in
+``signoff/pending``. The tag memory still sets the worst point on VDD, and
+S6b shows that its M5 straps no longer limit it. M6 straps over the tag
+memories are the next step and have not been tried. The kit's Liberty
+charges a tag access as much as a data access, where the requirement takes
+1 mW for a tag memory against 4 mW for a data memory, so the drop at the tag
+memories is overstated.
+
+The ``one_slice`` run offers a lookup every cycle and the block takes 77% of
+them: each miss brings a fill, a replay and an ``UNPIN`` into the slice's
+single op slot. With 10% misses a slice carries no more than this load, so
+no figure is scaled to a lookup in every cycle.

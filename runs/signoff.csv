@@ -1,34 +1,35 @@
 name,figure,value
-jec_slice,bench_check_enables_per_lookup,4.356
-jec_slice,bench_cycles,6414
-jec_slice,bench_data_enables_per_lookup,8.713
+jec_slice,bench_check_enables_per_lookup,4.384
+jec_slice,bench_cycles,6362
+jec_slice,bench_data_enables_per_lookup,8.769
 jec_slice,bench_data_reads_per_lookup,8
 jec_slice,bench_hit_latency_cycles,8
-jec_slice,bench_idle_end_ns,1515.46
-jec_slice,bench_idle_start_ns,444.465
-jec_slice,bench_lookup_rate_pct,97.3
-jec_slice,bench_miss_pct,10.14
-jec_slice,bench_sparse_check_enables_per_lookup,1.055
-jec_slice,bench_sparse_data_enables_per_lookup,2.11
-jec_slice,bench_sparse_end_ns,2852.07
-jec_slice,bench_sparse_start_ns,567.273
-jec_slice,bench_sparse_tag_enables_per_lookup,4.275
-jec_slice,bench_tag_enables_per_lookup,4.507
-jec_slice,bench_tag_reads_per_lookup,4.406
-jec_slice,bench_workload_end_ns,4450.01
-jec_slice,bench_workload_start_ns,2308.01
-jec_slice,cell_area_um2,5625.2
+jec_slice,bench_idle_end_ns,1518.32
+jec_slice,bench_idle_start_ns,447.321
+jec_slice,bench_lookup_rate_pct,97.13
+jec_slice,bench_miss_pct,10.95
+jec_slice,bench_replay_wait_max_cycles,1740
+jec_slice,bench_sparse_check_enables_per_lookup,1.036
+jec_slice,bench_sparse_data_enables_per_lookup,2.072
+jec_slice,bench_sparse_end_ns,2849.93
+jec_slice,bench_sparse_start_ns,565.131
+jec_slice,bench_sparse_tag_enables_per_lookup,4.181
+jec_slice,bench_tag_enables_per_lookup,4.548
+jec_slice,bench_tag_reads_per_lookup,4.438
+jec_slice,bench_workload_end_ns,4442.86
+jec_slice,bench_workload_start_ns,2300.86
+jec_slice,cell_area_um2,5522.42
 jec_slice,core_area_um2,27809.3
 jec_slice,die_area_um2,28545.1
 jec_slice,excepted_endpoints,0
 jec_slice,exceptions,4
-jec_slice,hold_slack_ns,0.009553
+jec_slice,hold_slack_ns,0.00948
 jec_slice,period_ns,0.714
-jec_slice,power_mw,11.0698
-jec_slice,setup_slack_ns,0.026333
+jec_slice,power_mw,76.4711
+jec_slice,setup_slack_ns,0.028347
 jec_slice,synth_cells,23391
 jec_slice,timed_endpoints,32598
-jec_slice,wire_length_um,466014
+jec_slice,wire_length_um,470278
 jesolo_ec,bench_check_enables_per_lookup,4.356
 jesolo_ec,bench_cycles,6414
 jesolo_ec,bench_data_enables_per_lookup,8.713

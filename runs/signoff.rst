@@ -9,6 +9,52 @@ command wrote them.
 Slice
 -----
 
+Run S6, whole
+~~~~~~~~~~~~~
+
+Run S6's layout (commit 4272998, the slice's grid for one busy slice), with
+``signoff run signoff/jec_slice.toml -j 4 --record`` on commit 4272998,
+whose power and IR checks take the bench run ``one_slice``
+(every lookup hashed to slice 0, four sectors, 9.75% missing). The top's RTL
+around the slice has the rotating tracker picks. Verdict:
+
+::
+
+  SIGNOFF PASS jec_slice: 27 passed; not applicable: frozen, antenna, rebuilt,
+  levels, goals, faults, record
+
+Excerpts from the report:
+
+::
+
+  PASS  slack        36 of 36 items passed      setup +28.3 ps (SS), hold +9.5 ps (FF)
+  PASS  clocks       10 of 10 items passed      port skew 14.3 ps (SS)
+  PASS  ir           2 of 2 items passed        VDD 0.45329 % (at most 0.55), 3.17 mV
+                                                at g_tag[0].u_sram.u_macro (90.313, 9.6);
+                                                VSS 0.35643 %, 2.49 mV at clkbuf_leaf_3__08098_
+  PASS  power        3 of 3 items passed        76.47 mW on the run +test=one_slice, corner TT
+  PASS  bench        15 of 15 items passed      lookup rate 97.13%, replay wait at most 1,740 cycles
+  PASS  coverage     3 of 3 items passed        100% of lines and branches
+  PASS  mutants      2 of 2 items passed        86.7% of 30, 85% of 20 in control
+
+The mutant survivors are the reset and self-test mutants described in
+``mutants.rst``; control caught 17 of 20 where S5 caught 18. The IR figure
+at 1.25 times this load, 0.567% on VDD, is over the slice's share and stands
+in ``signoff/pending`` (``jec_slice_ir_busy``). ``signoff.csv`` holds this
+run's figures.
+
+The same configuration on S5's layout (commit 58551ba, before the grid
+change) passed every check but one:
+
+::
+
+  SIGNOFF FAIL jec_slice (not signed off): 26 passed; failed: ir
+  FAIL  ir  drop/VDD: 1.0926 % (at most 0.55), 7.65 mV at g_tag[0].u_sram.u_macro (90.313, 9.6)
+            drop/VSS: 0.943 % (at most 0.55), 6.6 mV at g_tag[2].u_sram.u_macro (90.313, 18.672)
+
+Run S5, whole
+~~~~~~~~~~~~~
+
 Run S5's layout (commit 09f0dc1 and later; the slice's RTL, constraints and
 flow are those of commit b938964), with the bench of commit de97141 and the
 top's RTL of commit b938964 around the slice. Verdict:

@@ -533,3 +533,15 @@ level.
        x = 563 um, one between rsp_data[14] and rsp_data[518] at x = 280 um)
      - 250,115 at placement
      - ``jesolo_ec_route.rst``
+   * - T37
+     - jesolo_ec
+     - commit 4272998 (S6's slice views)
+     - GDS; no extraction
+     - -241.9 (placement), -757.5 (clock tree)
+     - -175.4 (placement)
+     - -59.6 ps (clock tree, fast corner)
+     - 362,175 tracks
+     - 166 router markers, most in the spine near (204, 153) um, six M7
+       shorts at the NoC group's east end; a reroute of their nets left 157
+     - 250,711 at placement
+     - ``jesolo_ec_route.rst``

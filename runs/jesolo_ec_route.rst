@@ -375,3 +375,54 @@ edge (7,363 tracks), and the placed TNS nearly doubled, since the fill data
 now reaches the spine further east, away from the tracker. T35 is not kept.
 A next attempt can keep T32's order and leave free tracks around the
 ``frq_key`` pins alone, or reroute T35's few markers by the ECO above.
+
+Rotating tracker picks (T36) and the new slice grid (T37)
+----------------------------------------------------------
+
+The tracker's picks became rotating (commit 4ed8c01), which adds about 1,600
+cells at synthesis, and the whole top flow ran again. T36 still used S5's
+slice views. Then the slice's grid changed (S6, commit 4272998), whose
+Liberty views differ slightly, so synthesis and every later stage of the top
+ran again as T37, the committed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed WNS, TNS
+     - Clock tree WNS, hold
+     - Global route overflow
+     - Violations after iterations 0, 1, 16
+     - Markers after the mending
+   * - T36
+     - -301.5 ps, -127.6 ns
+     - -829.8 ps, -60.3 ps
+     - 221,371
+     - 73,508, 962, 868
+     - 3 (all M7 shorts)
+   * - T37
+     - -241.9 ps, -175.4 ns
+     - -757.5 ps, -59.6 ps
+     - 362,175
+     - 105,981, 4,400, 1,884
+     - 166
+
+T36 came closest to a clean route of any run so far: its three markers are
+M7 shorts, two between NoC port nets at x = 563 um (``frq_key[9]`` against
+``frt_data[247]``, ``frq_key[14]`` against ``frt_data[766]``) and one between
+``rsp_data[14]`` and ``rsp_data[518]`` at x = 280 um. T37 placed 60 ps
+better, but its global route overflowed 64% more, worst near (204, 153) um,
+where the spine's south half meets the column of slices 0 and 1. Most of its
+166 markers lie there, within x = 200 to 250 um and y = 150 to 200 um
+(shorts, end-of-line and dead-end rules on M2 to M5), and six are M7 shorts
+at the NoC group's east end, as before. The flow cannot extract T37 (91
+faults). The two runs differ only through the slice's timing views, which
+moved the top's synthesis and placement, so the route's outcome is as
+sensitive to small netlist changes as the placed slack (50 to 150 ps).
+
+A reroute of the nets at T37's markers on the routed database (a trial
+script, not part of the flow: wires of the 181 nets removed, incremental
+global route, 16 detailed-route iterations and the router's mending) left
+157 markers, so the hotspot is one of capacity, not of the order in which the
+nets were routed. It is not kept. Room for the spine near (204, 153) um, for
+example a placement density cap there, is the next step, untried.

@@ -235,8 +235,8 @@ Reports are handled one a cycle, in the order in which each slice sent them.
 - Under a stream of lookups into one slice, where tracker ops for that slice
   enter through the starvation guard, a lookup is answered within 2,000
   cycles of its acceptance. The testbench's ``backpressure`` run checks this
-  bound on a 3,000-cycle stream (1,511 cycles at most in the simulator's
-  run).
+  bound on a 3,000-cycle stream (at most 1,511 cycles in the simulator's
+  run and 1,740 in the sign-off's).
 
 The rules below keep the tracker's view in step with the slices. They were
 settled with the message model (`protocol_models.rst <protocol_models.rst>`__),

@@ -99,6 +99,39 @@ gate-level bench only); see ``jec_slice_route.rst``.
 Top
 ---
 
+Run T37, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T37's layout (commit 4272998), with ``signoff run signoff/jesolo_ec.toml -j 4
+--only power,ir,size,grid,levels,placement,macros`` into the folder beside
+run S6's, on the configuration of commit 85ab713. Power and IR drop take the
+bench run ``one_slice``, and the command charges every slice instance the
+76.47 mW of the slice's own run, so the top carries eight busy slices where
+the bench loads one. Verdict and excerpts:
+
+::
+
+  SIGNOFF FAIL jesolo_ec (not signed off): 5 passed; failed: levels; open: ir
+  PASS  size         80,126 cells (at most 99,000), buffers and ties aside; 66,000 planned
+  PASS  power        677.6 mW on the run +test=one_slice, corner TT
+                     (each jec_slice counts with the 76.47 mW of its own run)
+  PASS  grid, placement, macros
+  OPEN  ir           drop/VDD: 5.0951 % (at most 1.7), 35.7 mV at g_slice[5].u_slice (529.236, 322.737)
+                     drop/VSS: 5.1447 % (at most 1.7), 36 mV at g_slice[2].u_slice (317.268, 322.353)
+  FAIL  levels       build/signoff/jec_slice/report.json says PASS;
+                     nothing fails under the pending row jesolo_ec:levels: remove the row
+
+The top's own cells draw 65.8 mW. Each slice's current enters at its M6
+pins and spreads over the M7 to M9 grid (no segment carries more than 8 mA),
+so the drop is that of the grid under eight times the busy slice's 109 mA,
+not of one node. The worst spine cell reads 25.2 mV (3.6%). The run shows
+that the top's grid cannot carry every slice busy at once. Whether it
+carries one busy slice within its share was not judged: the command takes
+one power for every instance of a block, and the project has no check of
+its own for that case. On hashed traffic the grid already missed its share
+(2.56% on T29). The ``levels`` row is removed from ``signoff/pending``, since
+the slice's run in the folder beside the top's now passes.
+
 Run T32, electrical only
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -132,6 +132,42 @@ its own for that case. On hashed traffic the grid already missed its share
 (2.56% on T29). The ``levels`` row is removed from ``signoff/pending``, since
 the slice's run in the folder beside the top's now passes.
 
+Run T37, timing, LVS and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same layout with ``signoff run signoff/jesolo_ec.toml -j 4 --only
+slack,clocks,electrical,parasitics,corners,routing,lvs,equiv`` in an output
+folder of its own, started beside the run above. Sign-off's own extraction
+of T37 succeeded, where the flow's refuses its shorts. Excerpts, in the order
+printed:
+
+::
+
+  PASS  equiv        6 of 6 items passed
+  OPEN  electrical   slew/func/SS: 253 pins over; worst load_slew57587/A 1.024 ns (at most 0.32)
+  OPEN  parasitics   3 of 173216 loaded nets have no or partial parasitics: net121323, net126660, net2438
+  OPEN  slack        setup/func/SS: -1.0259 ns, u_ingress.op_entered to
+                     u_ingress.g_tracker[1].u_tracker_gate.u_icg/ENA; 14448 of 68260 endpoints miss
+                     output_setup/func/SS: -0.6295 ns, bank head_entry[305] to rsp_data[305]
+                     hold/func/SS: -0.10583 ns, u_collector.select_copy[111] to select_copy[110]/SI
+                     min_period/func/SS: -0.014159 ns at g_slice[0].u_slice/clk, 8 of 8
+  PASS  corners      11 of 11 items passed
+  OPEN  clocks       port_skew/func/SS/clk: 58.7 ps (at most 35.7), u_tracker.u_fetch.frq_key[29];
+                     58 of 3429 port registers over
+  OPEN  lvs          40 shorts (frq_key[13] to frt_data[763], frq_key[9] to frt_tag[0], ...),
+                     3 of 173237 nets open: net121323, net126660, net2438
+
+The shorts and open nets lie at T37's router markers, in the spine near
+(204, 153) um and at the NoC group's east end. Setup is 135 ps worse than on
+T29, and port skew now peaks at the fill request registers rather than the
+bank heads. The slices' clock pins miss the minimum period that S6's timing
+view states by 14.2 ps at the slow corner. Every failure stands open under
+its row in ``signoff/pending``, whose figures now come from this run.
+The ``routing`` check had not reported when these records were written
+(about 1 hour 40 minutes into the run), so the run printed no verdict, and
+routing on T37 is not judged by sign-off here; the flow's own count is 166
+router markers.
+
 Run T32, electrical only
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -278,7 +278,7 @@ the run records.
        ``L + 30``. The workload at a fixed NoC latency of 225 cycles accepts
        87.8% of cycles, at 185 cycles 88.6%.
      - serious
-     - The bound is corrected to 140 cycles (100 ns) in the
+     - The bound is corrected to 130 cycles (93 ns) in the
        specification and the integration notes. Raising it (an earlier
        return of a full hit's reservation, an overlapping give-up engine) is
        left open.

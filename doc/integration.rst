@@ -70,7 +70,7 @@ Credits
 - Fill returns. The block grants two return credits after its sweep and one
   each time a return buffer is freed. The NoC port must send ``frt_valid`` only
   against a credit, with the request's tag and mask.
-- A fill round trip of at most 140 cycles (100 ns) keeps the sustained lookup
+- A fill round trip of at most 130 cycles (93 ns) keeps the sustained lookup
   rate of 95%.
   Longer round trips slow lookups through ``lkp_ready`` but lose none.
 

@@ -227,16 +227,35 @@ Reports are handled one a cycle, in the order in which each slice sent them.
   replay. Ready replays are picked in rotating slot order, starting after the
   slot picked last, so a ready slot is picked before any other slot is picked
   twice. The give-up engine takes owed victims and idle rows in turn while
-  both wait, each in rotating order, and one give-up takes at least six
-  cycles. An idle row is therefore served after at most 63 other give-ups
-  (31 idle rows and 32 owed victims), and an owed victim after at most 127
-  (63 owed victims and 64 idle rows). Fill requests are sent in rotating row
+  both wait, each in rotating order. An idle row is therefore served after
+  at most 63 other give-ups (31 idle rows and 32 owed victims), and an owed
+  victim after at most 127 (63 owed victims and 64 idle rows). One give-up
+  takes five cycles of search and then waits for room in the two-entry op
+  queue, which fills take first. At most two fills, one from each return
+  buffer, can go ahead of it, because a third needs the credit of a fill
+  that has entered its slice. The head op enters its slice within 17 cycles
+  (the starvation guard), so one give-up takes at least 6 and at most
+  5 + 3 x 17 = 56 cycles. An idle row's ``UNPIN`` therefore enters its slice
+  at most 64 x 56 + 2 x 17 = 3,618 cycles after the row became idle, while
+  ``rsp_ready`` is high. A hand-over whose receiving row takes a report in
+  the cycle of the offer is dropped and waits for its turn again, which
+  adds one such round each time. Fill requests are sent in rotating row
   order as credits allow.
 - Under a stream of lookups into one slice, where tracker ops for that slice
-  enter through the starvation guard, a lookup is answered within 2,000
-  cycles of its acceptance. The testbench's ``backpressure`` run checks this
-  bound on a 3,000-cycle stream (at most 1,511 cycles in the simulator's
-  run and 1,740 in the sign-off's).
+  enter through the starvation guard, a lookup is answered within
+  29,500 + 6L cycles of its acceptance (29,590 at L = 15), where L is the
+  fill round trip and ``rsp_ready`` is high. Its replay is ready at most
+  2 x (10 + 32 + L + 34 x 17) cycles after acceptance: report, fill request,
+  round trip, and its fill behind 31 others and two queued ops, twice when
+  it joins a row with a transfer out. Ahead of the ready replay enter at most
+  63 replays and, for each of the 63 other slots, the fill, ``RELEASE`` and
+  ``UNPIN`` of at most two lookups (the one it holds and one taken after its
+  replay), besides one fill and one ``UNPIN`` for each of the 32 row entries. That
+  is 505 ops, or 8,585 cycles. A lookup whose row waits for a way handed over
+  from another row of its set, or that is held while its row's way is given
+  up (S1), goes through both steps once more for each. The testbench's
+  ``backpressure`` run fails a 3,000-cycle stream of this kind on any wait
+  over 2,000 cycles, which catches a pick that starves a slot.
 
 The rules below keep the tracker's view in step with the slices. They were
 settled with the message model (`protocol_models.rst <protocol_models.rst>`__),
@@ -688,16 +707,17 @@ its entry for the fill round trip ``L`` and about 30 cycles more (report, fill,
 pick, replay, the give-up engine, ``UNPIN`` and its marker). New rows arrive
 at about one per 10 lookups, so on average ``0.1 x (L + 30)`` rows are
 pending, and the count varies about that mean by about its square root.
-Admission stops whenever the count reaches the 22 free entries, so the rate
-keeps 95% only while the mean stays about one standard deviation below them:
-``0.1 x (L + 30) + sqrt(0.1 x (L + 30)) < 22``, that is for ``L`` up to about
-145 cycles. The mean alone would allow 190 cycles. The one-deviation margin
-is an estimate, and the runs below agree with it. The waiting slots allow
-``(64 - 10) / 0.1 = 540`` cycles. Beyond that admission slows the lookups
-rather than losing them (D4, S2). A run of the workload at fixed NoC
-latencies on a copy of the design gave 97.3% at 40 cycles, 95.0% at 140,
-88.6% at 185 and 76.5% at 300 (R1), so the bound given for integration is
-140 cycles (100 ns). The testbench's own runs use 20 to 60 cycles.
+Admission stops whenever the count reaches the 22 free entries. For the
+rate to keep 95%, the count must reach them seldom, so we keep its mean one
+and a half deviations below them:
+``0.1 x (L + 30) + 1.5 x sqrt(0.1 x (L + 30)) < 22``, that is ``L`` up to
+130 cycles. A margin of one deviation would allow 148 cycles and the mean
+alone 190. The waiting slots allow ``(64 - 10) / 0.1 = 540`` cycles. Beyond
+that admission slows the lookups rather than losing them (D4, S2). A run of
+the workload at fixed NoC latencies on a copy of the design gave 97.3% at 40
+cycles, 95.0% at 140, 88.6% at 185 and 76.5% at 300 (R1), so 140 cycles
+leave no margin and the bound given for integration is 130 cycles (93 ns).
+The testbench's own runs use 20 to 60 cycles.
 
 Two fill-return buffers sustain 0.1 fills a cycle while the credit loop
 (buffer freed, credit pulse, next ``frt_valid``) is shorter than 20 cycles.
@@ -725,8 +745,8 @@ IR drop split
 The limit is 3% per rail at 1.25 times full load, which is 2.4% at full load.
 The workload run may accept only 95% of cycles, so its current can be 5%
 below full load. The drops measured with it must add up to at most
-2.4% x 0.95 = 2.28% (D12). The sign-off IR runs now use the heavier load of
-one busy slice (below). We also scale those drops by 1.25 and hold them to
+2.4% x 0.95 = 2.28% (D12). The sign-off IR runs use the heavier load of one
+busy slice (below). We also scale those drops by 1.25 and hold them to
 the same shares, which is stricter than this split, and list what misses.
 
 ===========  =========  ==============

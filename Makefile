@@ -146,7 +146,14 @@ $(1)_ROUTE_SCRIPTS ?= $$(wildcard flow/$(1)/setup.tcl flow/$(1)/route.tcl)
 $(1)_FINAL_SCRIPTS ?= $$(wildcard flow/$(1)/setup.tcl flow/common/final.tcl)
 $$(eval $$(call pnr_stage,$(1),4_cts,3_place,flow/$(1)/cts.tcl,$$($(1)_CTS_SCRIPTS)))
 $$(eval $$(call pnr_stage,$(1),5_route,4_cts,flow/$(1)/route.tcl,$$($(1)_ROUTE_SCRIPTS)))
+# A level with a reroute script routes the nets at the router's last markers
+# again, and its final stage starts from that.
+ifneq ($$(wildcard flow/$(1)/reroute.tcl),)
+$$(eval $$(call pnr_stage,$(1),5_1_reroute,5_route,flow/$(1)/reroute.tcl,$$(wildcard flow/$(1)/setup.tcl flow/$(1)/reroute.tcl)))
+$$(eval $$(call pnr_stage,$(1),6_final,5_1_reroute,flow/common/final.tcl,$$($(1)_FINAL_SCRIPTS)))
+else
 $$(eval $$(call pnr_stage,$(1),6_final,5_route,flow/common/final.tcl,$$($(1)_FINAL_SCRIPTS)))
+endif
 .PHONY: check-route-$$($(1)_SHORT) cts-$$($(1)_SHORT) route-$$($(1)_SHORT) final-$$($(1)_SHORT) gds-$$($(1)_SHORT)
 cts-$$($(1)_SHORT): $$($(1)_DIR)/4_cts.def
 route-$$($(1)_SHORT): $$($(1)_DIR)/5_route.def

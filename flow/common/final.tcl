@@ -5,7 +5,12 @@ set stage_corners {slow fast}
 set ::clock_tree_built 1
 source flow/$::env(FLOW_DESIGN)/setup.tcl
 
-read_db $::env(FLOW_DIR)/5_route.odb
+# A level that reroutes the nets at its router's markers starts from that stage.
+set routed [file join $::env(FLOW_DIR) 5_1_reroute.odb]
+if {![file exists [file join flow $::env(FLOW_DESIGN) reroute.tcl]]} {
+  set routed [file join $::env(FLOW_DIR) 5_route.odb]
+}
+read_db $routed
 # Each threshold voltage has its own implant, so each gets its own fillers.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

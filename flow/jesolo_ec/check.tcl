@@ -175,7 +175,7 @@ proc driver_through_buffers {net} {
       return [list none ""]
     }
     set inst [$driver getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           set net [$iterm getNet]

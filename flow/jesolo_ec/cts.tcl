@@ -51,11 +51,13 @@ puts [format "aclk: %d delay buffers, %.1f ps behind clk" $delay_buffers $lag]
 detailed_placement
 
 # REPAIR
-# Slew, load and long wires only. The top misses setup by far at this stage,
-# and hold is left to the routed repair, since padding here, before the
-# routes exist, doubled the top's cells in an earlier run.
+# Setup is repaired on the trees' real arrivals, which first show the clock
+# gates' early clocks. Hold waits for the global routes.
 estimate_parasitics -placement
 repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 limit_slvt_share 0.33
 check_placement -verbose

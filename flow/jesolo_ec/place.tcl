@@ -7,6 +7,29 @@ top_settings
 top_layers
 run_hook top_place
 
+# ROOM AT THE WEST CHANNEL MOUTH
+# The signals of slices 0 and 1 pass the channel between the first two
+# columns on their way east, and the global route overflowed most there (131%
+# at (204, 153) um, run T37). Cells in that part of the spine are held to a
+# low density, which leaves its low layers to the through wires.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "jec_slice" || ![regexp {(\d+)[^\d]*$} [$inst getName] -> index]} continue
+  set box [$inst getBBox]
+  if {$index == 0} {
+    set west_east [expr {[$box xMax] / double($dbu)}]
+    set spine_bottom [expr {[$box yMax] / double($dbu)}]
+  }
+  if {$index == 1} {
+    set spine_top [expr {[$box yMin] / double($dbu)}]
+  }
+  if {$index == 3} {
+    set next_west [expr {[$box xMin] / double($dbu)}]
+  }
+}
+set mouth_blockage [create_blockage -region [list [expr {$west_east - 15.0}] $spine_bottom [expr {$next_west + 40.0}] $spine_top] -max_density 15]
+
 # FIRST PLACEMENT AND SCAN CHAINS
 # The spine is sized for its east-west wiring rather than its cells, so the
 # cells are spread to leave room for routing.
@@ -26,6 +49,10 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density 0.4 -random_seed 1
+
+# The legalizer refuses the fixed taps under the blockage, which has done its
+# work once the cells are spread.
+odb::dbBlockage_destroy $mouth_blockage
 
 # REPAIR
 estimate_parasitics -placement

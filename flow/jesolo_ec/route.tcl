@@ -47,9 +47,16 @@ set_global_routing_layer_adjustment M7 0.05
 global_route -congestion_report_file $reports/5_congestion.rpt -verbose -allow_congestion
 
 # REPAIR ON GLOBAL ROUTES
-# Slew, load and long wires only, for the reason given at the clock tree.
+# The top gets no repair after the detailed route, so setup and hold are
+# repaired here. Most hold misses are scan inputs fed from a neighbour under
+# another branch of the tree. Sign-off read hold up to 46 ps worse than the
+# tree's estimate (run T37), and a margin of 20 ps at the tree stopped at the
+# repair's buffer cap (run T33a), so the margin is 10 ps. The repair still
+# stops at that cap, after about 28,000 buffers (run T39).
 estimate_parasitics -global_routing
 repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
 limit_slvt_share 0.33
 global_route -start_incremental
 detailed_placement

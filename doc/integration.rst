@@ -137,10 +137,9 @@ SDC, modes func and shift  ``constraints/LEVEL_func.sdc``,        source files, 
 - The GDS holds the standard cells' layouts and the slices. The kit has no
   layout for its SRAM macros, so each memory is an empty cell of its name.
 - The LEF, Liberty and SPEF views are written after the flow's own
-  extraction of the final database. The top's cannot be built at present:
-  its routed database keeps router shorts, which the extraction refuses, so
-  ``make views-top`` fails. The sign-off command extracts the top by its own
-  means, and the flat timing reads that extraction.
+  extraction of the final database, one corner a session. The sign-off
+  command extracts the top by its own means, and the flat timing of
+  ``make signoff`` reads that extraction.
 
 ``LEVEL`` is ``jec_slice`` or ``jesolo_ec``. The top's views are the ones the
 chip needs, and the slice's are used by the top's own flow.

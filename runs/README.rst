@@ -545,3 +545,48 @@ level.
        shorts at the NoC group's east end; a reroute of their nets left 157
      - 250,711 at placement
      - ``jesolo_ec_route.rst``
+   * - T38
+     - jesolo_ec
+     - commit 4272998, flow with repair at the tree and the global routes
+     - GDS; no extraction
+     - -124.1 (placement), -271.6 (clock tree)
+     - -12.2 (placement)
+     - -47.5 ps (clock tree)
+     - 251,489 tracks (295,692 after the repair)
+     - 204 router markers, at the west channel mouth
+     - 247,840 at placement
+     - ``jesolo_ec_route.rst``
+   * - T39
+     - jesolo_ec
+     - commit 4272998, flow of commit c930fd0 (density limit at the west
+       channel mouth, reroute of the marked nets)
+     - GDS, extracted
+     - -105.9 (placement), -294.6 (clock tree), -467.7 (flow's extraction)
+     - -3.6 (placement), -366.5 (flow's extraction)
+     - -56.9 ps (flow's extraction, fast corner)
+     - 187,482 tracks (221,765 after the repair)
+     - 6 router markers after the detailed route, none after the reroute
+     - 256,565 routed
+     - ``jesolo_ec_route.rst``
+   * - T40
+     - jesolo_ec
+     - as T38, routability-driven timing placement
+     - clock tree (stopped: placement identical to T38's)
+     - -124.1 (placement)
+     - -12.2 (placement)
+     - not run
+     - not run
+     - not run
+     - 247,840 at placement
+     - ``jesolo_ec_route.rst``
+   * - T41
+     - jesolo_ec
+     - as T39, a second density limit at the spine's east side
+     - detailed route (stopped after three iterations, 13,249 violations)
+     - -172.5 (placement), -396.6 (clock tree)
+     - -11.6 (placement)
+     - -43.3 ps (clock tree)
+     - 590,828 tracks (559,247 after the repair)
+     - not reached
+     - 248,259 at placement
+     - ``jesolo_ec_route.rst``

@@ -426,3 +426,88 @@ global route, 16 detailed-route iterations and the router's mending) left
 157 markers, so the hotspot is one of capacity, not of the order in which the
 nets were routed. It is not kept. Room for the spine near (204, 153) um, for
 example a placement density cap there, is the next step, untried.
+
+Room at the channel mouth, repair before the detailed route and a reroute of the marked nets (T38 to T41)
+------------------------------------------------------------------------------------------------------------
+
+T37's markers and overflow lay at the mouth of the channel between the
+first two columns, where the signals of slices 0 and 1 enter the middle of
+the spine. Its global route overflowed 131% at (204, 153) um, and the repair
+on the global routes then added 39,465 buffers and left 381,782 tracks of
+overflow. Sign-off also read hold 46 ps worse than the flow's estimate after
+the tree, with no hold repair at the top. Four runs followed, all on the
+RTL and slice views of T37:
+
+- T38: the layout tool's repairs leave crosstalk out (coupling factor 1,
+  commit 2031809), setup is repaired after the clock tree, and setup and hold
+  (margin 10 ps) on the global routes.
+- T39: T38 with the spine between x = 190 and 257 um held to a density of
+  15% until the cells are spread (commit c930fd0).
+- T40: T38 with routability-driven timing placement. Its placement came out
+  identical to T38's, so the run was stopped at the clock tree.
+- T41: T39 with a second such part at the spine's east side, from 30 um west
+  of the NoC pins' east end to the last column, where T39's worst overflow
+  had moved (10,330 tracks at x = 550 to 600 um on the spine's south edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed WNS, TNS
+     - Clock tree WNS, hold
+     - Global route overflow, before and after its repair
+     - Markers after the detailed route and the mending
+   * - T37
+     - -241.9 ps, -175.4 ns
+     - -757.5 ps, -59.6 ps
+     - 362,175, 381,782
+     - 166
+   * - T38
+     - -124.1 ps, -12.2 ns
+     - -271.6 ps, -47.5 ps
+     - 251,489, 295,692
+     - 204
+   * - T39
+     - -105.9 ps, -3.6 ns
+     - -294.6 ps, -58.3 ps
+     - 187,482, 221,765
+     - 6, then none after the reroute
+   * - T41
+     - -172.5 ps, -11.6 ns
+     - -396.6 ps, -43.3 ps
+     - 590,828, 559,247
+     - stopped at 13,249 violations after three iterations
+
+Leaving crosstalk out took the first repair at placement from 10,946 to
+6,515 buffers, but the repair on the global routes still added 48,048, and
+T38 kept 204 markers at the same mouth. The density limit of T39 is what
+opened it: the detailed route converged to 290 violations in eight
+iterations (T37 stalled near 1,880), and six markers were left, five spacing
+and end-of-line markers on M3 and M4 at the spine's south edge near
+(557, 155) um, and one M7 short between ``frq_key[1]`` and
+``frt_data[243]`` over slice 4. The pin of ``frq_key[1]`` lies under the
+M7 supply strap at x = 559.28 um, and both nets had left their own tracks
+for the one at x = 562.77 um. T41's second limit pushed the cells north and
+east, its overflow rose to 590,828 tracks with the worst spots on the
+spine's north edge (144% at (494, 253) um), and its detailed route was still
+at 13,249 violations after three iterations, so it was stopped.
+
+The nets at T39's six markers were then routed again on their own, with
+every other wire in place: incremental global route, sixteen detailed-route
+iterations and the router's mending. That left no marker and took about
+three minutes. It is now a stage of the flow (``flow/jesolo_ec/reroute.tcl``,
+``5_1_reroute``), and the final stage starts from it. With no short left, the
+flow extracts the routed top for the first time:
+
+::
+
+  router_markers 0
+  wns max -467.74
+  worst slack min -56.93
+  tns max -366505.72
+
+On T39's global routes the repair took setup from -788.3 to -366.3 ps, and
+hold from -100.5 ps to -42.1 ps with about 36,000 buffers, where it stopped
+at its buffer cap. Most of the hold misses left are scan inputs fed from
+neighbours under other branches of the tree. The final design holds 256,565 um2, 3% more than T37 at
+placement. T39 is the committed layout.

@@ -52,6 +52,11 @@ change) passed every check but one:
   FAIL  ir  drop/VDD: 1.0926 % (at most 0.55), 7.65 mV at g_tag[0].u_sram.u_macro (90.313, 9.6)
             drop/VSS: 0.943 % (at most 0.55), 6.6 mV at g_tag[2].u_sram.u_macro (90.313, 18.672)
 
+The same command ran again on commit c930fd0, whose hook change for the top
+leaves the slice's layout byte for byte that of S6: SIGNOFF PASS, 27 passed,
+with the same figures (setup +28.3 ps, hold +9.5 ps, 76.47 mW, workload
+97.13%).
+
 Run S5, whole
 ~~~~~~~~~~~~~
 
@@ -98,6 +103,75 @@ gate-level bench only); see ``jec_slice_route.rst``.
 
 Top
 ---
+
+Run T39, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T39's layout (flow of commit c930fd0), with ``signoff run
+signoff/jesolo_ec.toml -j 4 --only power,ir,size,grid,levels,placement,macros``
+into a folder of its own beside run S6's. As on T37, every slice instance is
+charged the 76.47 mW of the slice's own run:
+
+::
+
+  SIGNOFF PARTIAL jesolo_ec (not signed off): 6 passed; open: ir
+  PASS  size, placement, grid, macros, power, levels
+  OPEN  ir           drop/VDD: 5.1009 % (at most 1.7), 35.7 mV at g_slice[5].u_slice (529.236, 322.737)
+                     drop/VSS: 5.1477 % (at most 1.7), 36 mV at g_slice[2].u_slice (317.268, 322.353)
+  figures: synth_cells=80241 cell_area_um2=28011 power_mw=681.84
+
+The drop is that of the same grid under eight busy slices; the top's own
+cells now draw 70.0 mW (65.8 mW on T37), for the hold and repair buffers,
+and VSS reads 0.003% more than on T37.
+
+Run T39, timing, routing, LVS and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same layout with ``signoff run signoff/jesolo_ec.toml -j 4 --only
+slack,clocks,electrical,parasitics,corners,routing,lvs,equiv`` in a folder of
+its own, started beside the run above. Excerpts, in the order printed:
+
+::
+
+  PASS  equiv        6 of 6 items passed
+  OPEN  electrical   slew/func/SS: 203 pins over; worst rebuffer125122/A 1.083 ns (at most 0.32),
+                     port_buffer180895/A 0.7806 ns; 7 pins at TT, 5 at FF
+  FAIL  parasitics   3 of 4 items passed
+                     fail pending/*: nothing fails under the pending row jesolo_ec:parasitics: remove the row
+  OPEN  slack        setup/func/SS: -0.51731 ns, frt_data[422] to u_tracker.u_fill.back_data[422];
+                     9956 of 68260 endpoints miss
+                     output_setup/func/SS: -0.259 ns, bank head_entry[297] to rsp_data[297]
+                     hold/func/SS, TT, FF: -0.046323, -0.050612, -0.053885 ns,
+                     u_tracker.u_fill.fill_data[1333] to a bank entry's scan input
+                     min_period/func/SS: -0.014159 ns at g_slice[0].u_slice/clk, 8 of 8
+  PASS  corners      11 of 11 items passed
+  FAIL  lvs          7 of 8 items passed
+                     fail pending/*: nothing fails under the pending row jesolo_ec:lvs: remove the row
+  FAIL  clocks       16 of 17 items passed
+                     fail pending/*: nothing fails under the pending row jesolo_ec:clocks: remove the row
+
+The LVS, parasitics and clocks checks pass on the top for the first time,
+and their rows are removed from ``signoff/pending``: their only failures
+were the stale rows. Port skew at the port registers, 58.7 ps on T37, is now
+within the 35.7 ps limit at every corner. The ``routing`` check had not
+reported when these records were written (1 hour 35 minutes into the run),
+so routing on T39 is not judged by sign-off here; the flow's own check finds
+no marker and no unrouted net. Against T37 (below), setup gains 508.6 ps, the outputs 370.5 ps
+and hold 45 to 60 ps at each corner; 203 pins miss the slew limit where 253
+did, but the worst of them, the port buffer of ``frt_data[422]`` at the
+spine's south edge, whose pin wire runs 155 um over slice 4 with 85 fF,
+reads 1.083 ns where T37's worst read 1.024 ns. The slices' clock pins miss
+the minimum period of S6's timing view by the same 14.2 ps.
+
+Flat timing across the hierarchy (``make flat-timing``) on T39, with the
+flow's extraction of the top, since the flow now extracts it, and each
+slice's own: setup -527.6 ps at the slow corner (``frt_data[422]`` to the
+same fill register) and hold -56.1 ps at the fast corner (a fill data
+register into a bank entry's scan input), against -890.5 and -90.8 ps on
+T29. ``make targets-top`` on T39 gives idle standard-cell power 15.04% of
+full load (limit 15%, estimate), the single-sector load 26.91% of the
+cells' full load and 22.39% with SRAMs, 92.29% of the top's flops behind
+clock gates and 33.00% of its cells SLVT.
 
 Run T37, power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

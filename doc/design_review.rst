@@ -111,7 +111,10 @@ the run records.
        reports up to 133% of what detailed routing can fill at the foot of
        the south row, where nothing is left after the detailed route, and
        61 router markers remain in the spine at the mouth of the channel
-       between slices 0 and 3 (``runs/jesolo_ec_route.rst``)
+       between slices 0 and 3. Run T39, with that mouth held to a low cell
+       density: overflow 187,482 tracks (up to 128%), no marker once the
+       marked nets are routed again; overflow not met, route closed
+       (``runs/jesolo_ec_route.rst``)
    * - D9
      - The response queue alone is over 12,000 flops, and the collector,
        repeaters, port buffers and tracker add about 30,000 cells, far above
@@ -133,8 +136,9 @@ the run records.
        flat timing across the hierarchy. Run T15 (commit b938964, the routed
        slice's views): the eight paths from the ``clk_en`` registers to the
        slices' pins have -112 to +96 ps, and the key hash into those
-       registers misses by up to 174 ps (T11): not met. Flat timing has not
-       run, because the routed top cannot be extracted
+       registers misses by up to 174 ps (T11): not met. Flat timing on
+       T39 reads -527.6 ps at worst, at a NoC input; its ``clk_en`` paths
+       were not read out
    * - D11
      - Compare, LRU, pin and claim next state take about 425 ps against the
        417 ps left after the tag macro.

@@ -561,9 +561,10 @@ level.
      - commit 4272998, flow of commit c930fd0 (density limit at the west
        channel mouth, reroute of the marked nets)
      - GDS, extracted
-     - -105.9 (placement), -294.6 (clock tree), -467.7 (flow's extraction)
+     - -105.9 (placement), -294.6 (clock tree), -467.7 (flow's extraction),
+       -517.3 (sign-off)
      - -3.6 (placement), -366.5 (flow's extraction)
-     - -56.9 ps (flow's extraction, fast corner)
+     - -53.9 ps (sign-off, fast corner)
      - 187,482 tracks (221,765 after the repair)
      - 6 router markers after the detailed route, none after the reroute
      - 256,565 routed
@@ -590,3 +591,15 @@ level.
      - not reached
      - 248,259 at placement
      - ``jesolo_ec_route.rst``
+   * - T42
+     - jesolo_ec
+     - commit 4272998, flow of commit 165f960 (T39 with the port nets that
+       went round routed again)
+     - GDS, extracted, sign-off (partial)
+     - -105.9 (placement), -376.8 (flow's extraction), -429.7 (sign-off)
+     - -365.2 (flow's extraction)
+     - -53.9 ps (sign-off, fast corner)
+     - 187,482 tracks (221,765 after the repair)
+     - none after the reroute; sign-off's LVS clean
+     - 256,565 routed
+     - ``jesolo_ec_route.rst``, ``signoff.rst``

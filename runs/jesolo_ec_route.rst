@@ -510,4 +510,46 @@ On T39's global routes the repair took setup from -788.3 to -366.3 ps, and
 hold from -100.5 ps to -42.1 ps with about 36,000 buffers, where it stopped
 at its buffer cap. Most of the hold misses left are scan inputs fed from
 neighbours under other branches of the tree. The final design holds 256,565 um2, 3% more than T37 at
-placement. T39 is the committed layout.
+placement. T42 (below) builds on T39.
+
+Port nets that go round (T42)
+-----------------------------
+
+Sign-off's worst slew pin on T39 was the port buffer of ``frt_data[422]``
+(1.083 ns against 0.32 ns), and the worst setup path started at the same
+port. Its wire ran 504 um for a straight way of 155 um: from its pin at
+x = 510 um, beside the M7 supply strap at 510.68 um, it went 83 um west on
+M6 in the south strip, up M7 to the spine's north half and back. Five more
+port nets ran two to three times their straight length (``frt_data[125]``,
+``[583]``, ``[611]``, ``frq_mask[1]``, ``rsp_data[150]``). The reroute
+stage now also routes again every port net whose wire is over twice the way
+from its pin to its farthest load, plus 20 um (commit 165f960). On T39's
+routed database that took about two minutes and left no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Wire on T39 (um)
+     - Wire on T42 (um)
+   * - ``frt_data[422]``
+     - 504.3
+     - 156.7
+   * - ``rsp_data[150]``
+     - 472.2
+     - 165.8
+   * - ``frt_data[125]``
+     - 399.4
+     - 157.1
+   * - ``frq_mask[1]``
+     - 388.7
+     - 158.8
+   * - ``frt_data[611]``
+     - 374.4
+     - 156.3
+   * - ``frt_data[583]``
+     - 370.6
+     - 155.8
+
+The flow's routed setup slack went from -467.7 to -376.8 ps, with hold
+unchanged at -56.9 ps. T42 (T39 with this stage) is the committed layout.

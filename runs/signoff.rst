@@ -104,6 +104,52 @@ gate-level bench only); see ``jec_slice_route.rst``.
 Top
 ---
 
+Run T42, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T42's layout (flow of commit 165f960: T39 with the port nets that went round
+routed again), with the same two partial runs as on T39, each in a folder of
+its own. Power and IR drop, as on T39:
+
+::
+
+  SIGNOFF PARTIAL jesolo_ec (not signed off): 6 passed; open: ir
+  PASS  size, placement, grid, macros, power, levels
+  OPEN  ir           drop/VDD: 5.1009 % (at most 1.7), 35.7 mV at g_slice[5].u_slice (529.236, 322.737)
+                     drop/VSS: 5.1477 % (at most 1.7), 36 mV at g_slice[2].u_slice (317.268, 322.353)
+  figures: synth_cells=80241 cell_area_um2=28011 power_mw=681.83
+
+Run T42, timing, routing, LVS and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/jesolo_ec.toml -j 4 --only
+slack,clocks,electrical,parasitics,corners,routing,lvs,equiv``:
+
+::
+
+  PASS  equiv        6 of 6 items passed
+  OPEN  electrical   slew/func/SS: 203 pins over; worst load_slew94366/A 0.4311 ns (at most 0.32)
+                     slew/func/TT: 2 pins over; slew/func/FF: 1 pin over (remap92290/A 0.3216 ns)
+  PASS  parasitics   3 of 3 items passed
+  OPEN  slack        setup/func/SS: -0.42972 ns, u_collector.select_copy[126] to a bank-1 entry;
+                     9960 of 68260 endpoints miss
+                     output_setup/func/SS: -0.25901 ns, bank head_entry[297] to rsp_data[297]
+                     hold/func/SS, TT, FF: -0.046288, -0.050582, -0.053857 ns,
+                     u_tracker.u_fill.fill_data[1333] to a bank entry's scan input
+                     min_period/func/SS: -0.014159 ns at g_slice[0].u_slice/clk, 8 of 8
+  PASS  corners      11 of 11 items passed
+  PASS  lvs          7 of 7 items passed
+T42_CLOCKS
+The port nets' reroute took the worst slew from 1.083 to 0.431 ns and the
+worst setup from -517.3 to -429.7 ps; the worst path is now inside the
+collector. Hold, the outputs and the slices' minimum period are as on T39.
+Flat timing on T42, with the flow's extraction of the top and each slice's
+own: setup -441.3 ps at the slow corner (the same collector path), hold
+-56.1 ps at the fast corner. ``make targets-top`` on T42: idle
+standard-cell power 15.03% of full load (limit 15%, estimate), single-sector
+load 26.91% of the cells' full load and 22.38% with SRAMs. A clean clone's CI
+rebuilt T42's routed DEF byte for byte.
+
 Run T39, power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -153,10 +199,10 @@ its own, started beside the run above. Excerpts, in the order printed:
 The LVS, parasitics and clocks checks pass on the top for the first time,
 and their rows are removed from ``signoff/pending``: their only failures
 were the stale rows. Port skew at the port registers, 58.7 ps on T37, is now
-within the 35.7 ps limit at every corner. The ``routing`` check had not
-reported when these records were written (1 hour 35 minutes into the run),
-so routing on T39 is not judged by sign-off here; the flow's own check finds
-no marker and no unrouted net. Against T37 (below), setup gains 508.6 ps, the outputs 370.5 ps
+within the 35.7 ps limit at every corner. The run was stopped 1 hour 37
+minutes in, when T42 replaced the layout, before its ``routing`` check had
+reported, so routing on T39 is not judged by sign-off; the flow's own check
+finds no marker and no unrouted net. Against T37 (below), setup gains 508.6 ps, the outputs 370.5 ps
 and hold 45 to 60 ps at each corner; 203 pins miss the slew limit where 253
 did, but the worst of them, the port buffer of ``frt_data[422]`` at the
 spine's south edge, whose pin wire runs 155 um over slice 4 with 85 fF,

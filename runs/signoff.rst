@@ -139,7 +139,11 @@ slack,clocks,electrical,parasitics,corners,routing,lvs,equiv``:
                      min_period/func/SS: -0.014159 ns at g_slice[0].u_slice/clk, 8 of 8
   PASS  corners      11 of 11 items passed
   PASS  lvs          7 of 7 items passed
-T42_CLOCKS
+  PASS  clocks       16 of 16 items passed
+
+The ``routing`` check had not reported when these records were written
+(1 hour 40 minutes into the run), so routing on T42 is not judged by
+sign-off here; the flow's own check finds no marker and no unrouted net.
 The port nets' reroute took the worst slew from 1.083 to 0.431 ns and the
 worst setup from -517.3 to -429.7 ps; the worst path is now inside the
 collector. Hold, the outputs and the slices' minimum period are as on T39.

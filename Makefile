@@ -275,7 +275,8 @@ signoff: $(foreach level,$(LEVELS),gds-$($(level)_SHORT)) views-slice
 	  || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-own-checks: flat-timing flat-timing-fault sim-checks sim-checks-bad targets-slice targets-top targets-fault $(foreach level,$(LEVELS),check-route-$($(level)_SHORT))
+own-checks: flat-timing flat-timing-fault sim-checks sim-checks-bad targets-slice targets-top targets-fault $(foreach level,$(LEVELS),check-route-$($(level)_SHORT)) \
+  sram-pin-widths sram-pin-widths-fault
 
 # FLAT TIMING
 # The top with every slice's routed netlist and parasitics in place of its
@@ -299,6 +300,25 @@ flat-timing-fault: build/jesolo_ec/6_final.def build/jec_slice/6_final.def
 	  > build/jesolo_ec/logs/flat_timing_fault.log 2>&1
 	@grep -q "FAIL jesolo_ec_flat_setup" build/jesolo_ec/logs/flat_timing_fault.log
 	@echo "the flat timing check failed on the faster clock"
+
+# SRAM PIN WIDTHS
+# Stands in for the sign-off DRC's M4.W.3 item at the top, where the command
+# does not draw the pins of the SRAMs inside the slices (see signoff/pending).
+# Every M4 edge of that rule must lie on an M4 pin of an SRAM.
+.PHONY: sram-pin-widths sram-pin-widths-fault
+SRAM_PIN_WIDTHS = $(KLAYOUT_PYTHON) scripts/sram_pin_widths.py --top jesolo_ec $(addprefix --lef ,$(jec_slice_MACRO_LEFS))
+sram-pin-widths: build/jesolo_ec/6_final.gds
+	@$(SRAM_PIN_WIDTHS) --gds $< --key jesolo_ec_sram_pin_widths > build/jesolo_ec/logs/sram_pin_widths.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) " build/jesolo_ec/logs/sram_pin_widths.log; exit $$status
+
+# It must fail on one M4 shape of that width off the pins.
+sram-pin-widths-fault:
+	@mkdir -p build/faults
+	@$(KLAYOUT_PYTHON) tests/cases/sram_pin_widths_bad.py build/faults/sram_pin_widths_bad.gds
+	@! $(SRAM_PIN_WIDTHS) --gds build/faults/sram_pin_widths_bad.gds --key sram_pin_widths_fault \
+	  > build/faults/sram_pin_widths_bad.log 2>&1
+	@grep -q "^FAIL sram_pin_widths_fault 2 M4.W.3 edges" build/faults/sram_pin_widths_bad.log
+	@echo "the SRAM pin width check failed on the planted shape"
 
 # FLOORPLAN AND SCAN CHECKS
 # Each level's check on its placed database, and on a copy with planted faults.

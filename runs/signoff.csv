@@ -30,25 +30,26 @@ jec_slice,setup_slack_ns,0.028347
 jec_slice,synth_cells,23391
 jec_slice,timed_endpoints,32598
 jec_slice,wire_length_um,470278
-jesolo_ec,bench_check_enables_per_lookup,4.356
-jesolo_ec,bench_cycles,6414
-jesolo_ec,bench_data_enables_per_lookup,8.713
+jesolo_ec,bench_check_enables_per_lookup,4.384
+jesolo_ec,bench_cycles,6362
+jesolo_ec,bench_data_enables_per_lookup,8.769
 jesolo_ec,bench_data_reads_per_lookup,8
 jesolo_ec,bench_hit_latency_cycles,8
-jesolo_ec,bench_idle_end_ns,1515.46
-jesolo_ec,bench_idle_start_ns,444.465
-jesolo_ec,bench_lookup_rate_pct,97.3
-jesolo_ec,bench_miss_pct,10.14
-jesolo_ec,bench_sparse_check_enables_per_lookup,1.055
-jesolo_ec,bench_sparse_data_enables_per_lookup,2.11
-jesolo_ec,bench_sparse_end_ns,2852.07
-jesolo_ec,bench_sparse_start_ns,567.273
-jesolo_ec,bench_sparse_tag_enables_per_lookup,4.275
-jesolo_ec,bench_tag_enables_per_lookup,4.507
-jesolo_ec,bench_tag_reads_per_lookup,4.406
-jesolo_ec,bench_workload_end_ns,4450.01
-jesolo_ec,bench_workload_start_ns,2308.01
-jesolo_ec,cell_area_um2,25598
+jesolo_ec,bench_idle_end_ns,1518.32
+jesolo_ec,bench_idle_start_ns,447.321
+jesolo_ec,bench_lookup_rate_pct,97.13
+jesolo_ec,bench_miss_pct,10.95
+jesolo_ec,bench_replay_wait_max_cycles,1740
+jesolo_ec,bench_sparse_check_enables_per_lookup,1.036
+jesolo_ec,bench_sparse_data_enables_per_lookup,2.072
+jesolo_ec,bench_sparse_end_ns,2849.93
+jesolo_ec,bench_sparse_start_ns,565.131
+jesolo_ec,bench_sparse_tag_enables_per_lookup,4.181
+jesolo_ec,bench_tag_enables_per_lookup,4.548
+jesolo_ec,bench_tag_reads_per_lookup,4.438
+jesolo_ec,bench_workload_end_ns,4442.86
+jesolo_ec,bench_workload_start_ns,2300.86
+jesolo_ec,cell_area_um2,28011.2
 jesolo_ec,core_area_um2,81179.1
 jesolo_ec,die_area_um2,339721
 jesolo_ec,excepted_endpoints,0

@@ -136,6 +136,12 @@ SDC, modes func and shift  ``constraints/LEVEL_func.sdc``,        source files, 
 
 - The GDS holds the standard cells' layouts and the slices. The kit has no
   layout for its SRAM macros, so each memory is an empty cell of its name.
+  The slice's grid drops from M5 to each memory's M4 supply bars through via
+  arrays whose M4 enclosure is the bar's own 0.096 um height, an even
+  multiple of the M4 width that rule M4.W.3 of the kit's DRC deck forbids.
+  A DRC run that does not draw the memories' pins (as the sign-off command
+  draws them for a level's own macros) reports every such enclosure, 1,408
+  in each slice. The memories' bars break the same rule once drawn.
 - The LEF, Liberty and SPEF views are written after the flow's own
   extraction of the final database, one corner a session. The sign-off
   command extracts the top by its own means, and the flat timing of

@@ -54,10 +54,10 @@ jesolo_ec,core_area_um2,81179.1
 jesolo_ec,die_area_um2,339721
 jesolo_ec,excepted_endpoints,0
 jesolo_ec,exceptions,4
-jesolo_ec,hold_slack_ns,-0.094655
+jesolo_ec,hold_slack_ns,-0.053857
 jesolo_ec,period_ns,0.714
-jesolo_ec,power_mw,78.6146
-jesolo_ec,setup_slack_ns,-0.890467
-jesolo_ec,synth_cells,78623
+jesolo_ec,power_mw,681.829
+jesolo_ec,setup_slack_ns,-0.42972
+jesolo_ec,synth_cells,80241
 jesolo_ec,timed_endpoints,138708
-jesolo_ec,wire_length_um,4.59364e+06
+jesolo_ec,wire_length_um,4.69752e+06

@@ -5,8 +5,8 @@ Each row is one run of the flow. Runs on RTL between commits name the RTL by
 the time of its files; those trial versions were not committed. Slack of a
 routed run is sign-off's where sign-off ran, else the flow's own extraction.
 Records of the runs that decided something are beside this file, and
-``signoff.csv`` holds the main figures of the last whole sign-off run of each
-level.
+``signoff.csv`` holds the main figures of each level as the sign-off
+command's last recorded runs wrote them (``signoff.rst``).
 
 .. list-table::
    :header-rows: 1

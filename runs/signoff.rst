@@ -1,10 +1,10 @@
 Sign-off runs
 =============
 
-Whole runs of the sign-off command, ``signoff run signoff/LEVEL.toml -j 4
---record``, on the layouts named below. ``signoff.csv`` beside this file
-holds the main figures of the last recorded run of each level, as the
-command wrote them.
+Runs of the sign-off command, ``signoff run signoff/LEVEL.toml``, whole or
+with ``--only``, on the layouts named below. ``signoff.csv`` beside this
+file holds the main figures of each level as the command's last runs with
+``--record`` wrote them (a partial run renews its own checks' figures).
 
 Slice
 -----
@@ -55,7 +55,9 @@ change) passed every check but one:
 The same command ran again on commit c930fd0, whose hook change for the top
 leaves the slice's layout byte for byte that of S6: SIGNOFF PASS, 27 passed,
 with the same figures (setup +28.3 ps, hold +9.5 ps, 76.47 mW, workload
-97.13%).
+97.13%). On a slice rebuilt from commit 62f83eb (``signoff run
+signoff/jec_slice.toml -j 4``, no ``--record``) it gave SIGNOFF PASS, 28
+passed, with every one of the 33 recorded figures within its 2%.
 
 Run S5, whole
 ~~~~~~~~~~~~~
@@ -141,9 +143,17 @@ slack,clocks,electrical,parasitics,corners,routing,lvs,equiv``:
   PASS  lvs          7 of 7 items passed
   PASS  clocks       16 of 16 items passed
 
-The ``routing`` check had not reported when these records were written
-(1 hour 40 minutes into the run), so routing on T42 is not judged by
-sign-off here; the flow's own check finds no marker and no unrouted net.
+The ``routing`` check had not reported 1 hour 40 minutes into this run.
+Run alone on the rebuilt T42 (``--only routing -j 1``), it passed after 71
+minutes, 6 of 7 items, and failed only on the pending row written for it
+while it had not reported, which is now removed:
+
+::
+
+  FAIL  routing      6 of 7 items passed, 4264 s
+        fail pending/*: nothing fails under the pending row jesolo_ec:routing: remove the row
+  figures: wire_length_um=4.6975e+06
+
 The port nets' reroute took the worst slew from 1.083 to 0.431 ns and the
 worst setup from -517.3 to -429.7 ps; the worst path is now inside the
 collector. Hold, the outputs and the slices' minimum period are as on T39.
@@ -153,6 +163,60 @@ own: setup -441.3 ps at the slow corner (the same collector path), hold
 standard-cell power 15.03% of full load (limit 15%, estimate), single-sector
 load 26.91% of the cells' full load and 22.38% with SRAMs. A clean clone's CI
 rebuilt T42's routed DEF byte for byte.
+
+Run T42, DRC
+~~~~~~~~~~~~
+
+T42's layout rebuilt from commit 62f83eb, with ``signoff run
+signoff/jesolo_ec.toml -j 8 --only drc`` (80 minutes):
+
+::
+
+  FAIL  drc          3 of 4 items passed, 4792 s
+        fail rule/M4.W.3: 112 of 'M4 vertical width may not be an even integer
+             multiple of its minimum width' at (746.93, 144.76) in jesolo_ec,
+             (745.80, 144.76) in jesolo_ec, (745.58, 144.76) in jesolo_ec and
+             109 more; stock blocks have none
+        note: the deck ran on 697 of the die's 3485 windows
+        note: 736556 markers lie in 15 rules that stock blocks break too,
+             and are not judged
+
+Each marker is a vertical edge 96 nm long (``M4.W.3 746.934 144.708 746.934
+144.804`` in ``drc/violations.txt``) inside a slice, on an SRAM's M4 supply
+bar. The slice's grid drops from its M5 straps to those bars through via
+arrays whose M4 enclosure is the bar's own 0.096 um height, and 96 nm is an
+even multiple of the 24 nm M4 width. The SRAMs have no layout. The command
+draws a black box's pins, and does not count the markers on them, only for
+the level's own instances, so the slice's own run (S6, on the same slice
+GDS) passes DRC while the top's run, in which the SRAMs sit inside the slice
+GDS, finds the enclosures alone. The SRAMs' abstracts draw each bar 96 nm
+tall too, so the bars break the same rule wherever they are drawn.
+
+The item stands as a ``tool:`` row in ``signoff/pending``. ``make
+sram-pin-widths`` stands in for it. It finds that rule's edges in the
+whole GDS of the top and fails on any that lies off an M4 pin of an SRAM;
+on T42 it finds 11,264 (1,408 in each slice) and none off the pins.
+``make sram-pin-widths-fault`` plants a 0.2 x 0.096 um M4 shape off the
+pins of a small layout, which the check reports. The run above started
+before the row was written, so it printed FAIL. The same command again
+with the row in place (76 minutes) found the same 112 markers:
+
+::
+
+  OPEN  drc          3 of 4 items passed, 4560 s
+        fail rule/M4.W.3: 112 of ... [open: tool: at the top the command draws
+             the pins of black-box macros for the top's own instances only ...]
+  SIGNOFF PARTIAL jesolo_ec (not signed off): 0 passed; open: drc
+
+The record of the top (``signoff.csv``) still held the bench figures
+of the RTL before the rotating tracker picks, and T29's cell area, slack,
+size, wire length and power. Partial runs with ``--record`` on T42 renewed them:
+bench (miss 10.95%, sparse tag enables 4.181 a lookup, as in the slice's
+row), placement (cell area 28,011 um2), size (80,241 cells at synthesis),
+slack (setup -0.42972 ns, hold -0.053857 ns), routing (wire length
+4,697,500 um) and power (681.83 mW, with each slice charged
+the 76.47 mW of the slice's own run, which ran first; the row held T29's
+78.61 mW).
 
 Run T39, power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
